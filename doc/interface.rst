@@ -1,0 +1,275 @@
+Oakengates-RTE interface
+========================
+
+This is what the block shows at its ports and through its host registers. The
+arithmetic behind the samples is in the specification (Oakengates-RTE
+specification, sections Estimator arithmetic and Target synthesizer
+arithmetic).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_dsp``
+     - in
+     - 1
+     -
+     - 82.5 MHz processing clock from the PLL
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     - 60 MHz converter clock from the PLL
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - 50 MHz fabric clock for the AHB-Lite port
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - 20 MHz tester clock, used only in test mode
+   * - ``rst_dsp_n``, ``rst_smp_n``, ``rst_fab_n``
+     - in
+     - 1 each
+     - asynchronous
+     - domain resets, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects the test clocks and bypasses the reset handshakes
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - 1 in shift, 0 in capture; held low around its edges by the tester's
+       ``scan_clk``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - ``scan_clk``
+     - scan chains; ``scan_out`` is low until scan insertion
+   * - ``adc_i``, ``adc_q``
+     - in
+     - 12 each
+     - ``clk_smp``
+     - ADC sample, two's complement
+   * - ``adc_gate``
+     - in
+     - 1
+     - ``clk_smp``
+     - high while a pulse is being received
+   * - ``dac_i``, ``dac_q``
+     - out
+     - 14 each
+     - ``clk_smp``
+     - DAC sample, two's complement
+   * - ``dac_valid``
+     - out
+     - 1
+     - ``clk_smp``
+     - high when ``dac_i`` and ``dac_q`` hold a FIFO word
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``clk_fab``
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     -
+     - ``clk_fab``
+     - AHB-Lite slave outputs, all from registers
+
+All inputs are sampled by registers at the port and all outputs come from
+registers, so no path runs from an input to an output.
+
+ADC and DAC timing
+------------------
+
+``adc_i``, ``adc_q`` and ``adc_gate`` are sampled on each rising edge of
+``clk_smp``. The samples of a pulse are those taken at the edges that sample
+``adc_gate`` high. The first such edge (edge 0) stamps the pulse with the DAC
+read index ``s_start``. A pulse is accepted at its 64th sample, recorded if a
+bank is free, and ends at the first edge that samples ``adc_gate`` low.
+
+The DAC outputs change on rising edges of ``clk_smp``. Once running, the DAC
+presents word w of the output stream one edge after the one at which the read
+count became w. For a target with delay d (at least 128) the echo's first sample
+is presented by edge d + 1, counted from edge 0 of the pulse that times it, and
+the following N - 1 samples follow on consecutive edges. N is the length of the
+record whose fit the echo uses. An echo uses the last fit completed before its
+pulse start reached the target, which in normal operation is the fit of the
+previous pulse.
+
+Each DAC sample is the rounded and saturated sum of the targets whose echoes
+cover it (Combiner, FIFO and DAC in the specification). Samples that no echo
+covers are zero with ``dac_valid`` high. After a reset the outputs are zero
+with ``dac_valid`` low until the first word arrives. An underrun shows as a cycle
+with ``dac_valid`` low after the first word.
+
+AHB-Lite
+--------
+
+The slave takes 32-bit accesses (``hsize`` = 2) at word-aligned addresses. It
+answers OKAY with wait states while the request crosses to ``clk_dsp`` and back,
+typically 8 to 12 ``clk_fab`` cycles. It answers the two-cycle ERROR response to
+any of these, without side effect:
+
+- an ``hsize`` other than 2, or ``haddr[1:0]`` other than 0
+- an address in no window below, or a target number of ``NUM_TARGETS`` or more
+- a write to a read-only register or to the record window
+- any transfer while ``clk_dsp`` is in reset or its reset handshake is running
+
+IDLE and BUSY transfers get a zero-wait OKAY. ``hreadyout`` is high when no
+transfer is pending. A transfer begun while ``rst_fab_n`` is low is not taken.
+
+Register map
+~~~~~~~~~~~~
+
+Reset values are those after ``rst_dsp_n``. Unlisted bits read as zero and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - R
+     - 0x52544500 + ``NUM_TARGETS``
+     - [31:8] 0x525445, [7:0] number of targets
+   * - 0x0004
+     - CONTROL
+     - RW
+     - 0
+     - [0] HOLD: request the record hold
+   * - 0x0008
+     - TARGET_ENABLE
+     - RW
+     - 0
+     - [NUM_TARGETS-1:0] one enable a target
+   * - 0x000C
+     - STATUS
+     - R
+     - 0
+     - [0] estimator busy, [1] bank being estimated, [2] a fit has completed,
+       [3] hold granted, [4] held bank
+   * - 0x0010
+     - PULSE_COUNT
+     - R
+     - 0
+     - [31:0] accepted pulse starts received
+   * - 0x0014
+     - FIT_COUNT
+     - R
+     - 0
+     - [31:0] fits completed
+   * - 0x0018
+     - UNDERRUN_COUNT
+     - R
+     - 0
+     - [15:0] DAC underruns since the DAC's first word, wrapping; cleared by
+       ``rst_smp_n``
+   * - 0x001C
+     - HOLD_STATUS
+     - R
+     - 0
+     - [15:0] held pulse number, [26:16] held length, [27] held bank,
+       [31] granted
+   * - 0x0020
+     - FIT_START
+     - R
+     - 0
+     - [31:0] F0 of the last fit, 2^-32 turn per sample
+   * - 0x0024
+     - FIT_SLOPE
+     - R
+     - 0
+     - [31:0] k of the last fit, 2^-32 turn per sample squared
+   * - 0x0028
+     - FIT_RECORD
+     - R
+     - 0
+     - [10:0] N, [11] truncated, [31:16] pulse number of the fitted record
+   * - 0x002C
+     - FIT_LATENCY
+     - R
+     - 0
+     - [15:0] ``clk_dsp`` cycles from the first edge after the bank swap to the
+       load of the last synthesizer, last fit
+   * - 0x0030
+     - DROP_COUNT
+     - R
+     - 0
+     - [7:0] pulses dropped for want of a free bank, as carried by the last
+       fitted record's descriptor, wrapping
+   * - 0x0100 + 0x20 t
+     - DELAY(t)
+     - RW
+     - 128
+     - [15:0] echo delay of target t in samples, 128 to 65535
+   * - 0x0104 + 0x20 t
+     - GAIN(t)
+     - RW
+     - 0
+     - [15:0] gain of target t, unsigned fraction of one
+   * - 0x0108 + 0x20 t
+     - DOPPLER(t)
+     - RW
+     - 0
+     - [31:0] Doppler offset of target t, signed, 2^-32 turn per sample
+   * - 0x0400 + 4 a
+     - TABLE(a)
+     - RW
+     - none
+     - sine table entry a (0 to 255): [15:0] sine, [31:16] cosine
+   * - 0x8000 + 0x2000 b + 4 n
+     - RECORD(b, n)
+     - R
+     - none
+     - sample n (0 to 1535) of bank b: [15:0] I, [31:16] Q, each sign-extended
+
+Pulse numbers count accepted pulses in ``clk_smp`` from ``rst_smp_n``, starting
+at 1. A write of a value outside a field's stated range is stored as written.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+- A target's DELAY, GAIN and DOPPLER are taken when an accepted pulse start
+  reaches the target, together with F0, k and N of the last fit, and hold for
+  that echo. A write in the same ``clk_dsp`` cycle as the start counts for the
+  next echo. Writes never disturb an echo that is waiting or playing.
+- The Doppler phase steps by the offset of the echo loaded last, so a new
+  DOPPLER value moves the phase from its echo's start onward.
+- TARGET_ENABLE is read when an echo begins: a target plays an echo only if it
+  is enabled at the echo's first sample, and stops at once if it is disabled
+  during it. A target enabled during an echo stays silent until its next echo.
+  Pulse starts and fits load every target, enabled or not.
+- A table write is delayed until a cycle in which no target reads a table, then
+  written to all three tables at once. Samples issued before that cycle use the
+  old entry, and samples issued after it the new one. Reads of the table are
+  delayed the same way and return the entry as last written.
+- A record read of the held bank never waits. A record read of another bank
+  waits while the estimator reads that bank. If capture writes the same word in
+  the same cycle, the value returned is undefined, because the macro's two
+  ports are on unrelated clocks.
+- Setting HOLD raises a request. The grant, seen in STATUS and HOLD_STATUS, comes
+  within a few ``clk_smp`` cycles if a bank qualifies, and otherwise after the
+  next fit. Clearing HOLD releases the bank, and HOLD_STATUS shows not granted
+  once capture has seen the release.
+- If several accesses are pending, the front end takes them one at a time in
+  bus order, since AHB-Lite has a single master.

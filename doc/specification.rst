@@ -1,0 +1,561 @@
+Oakengates-RTE specification
+============================
+
+Oakengates-RTE is the radar target emulator core of a pulse-compression radar
+test set. It records each radar pulse from the ADC, estimates the chirp's start
+frequency and slope, and plays back synthetic echoes of that chirp to the DAC,
+each with its own delay, gain and Doppler shift. The block is hardened as one
+level, ``oakengates``, in sky130hd at 82.5 MHz on the slow corner (ss, 1.60 V,
+100 C), with nine SRAM macros and about 38,000 placed standard cells.
+
+We harden it flat. At this size a flat run routes in a few hours, and one level
+keeps the port, skew and IR-drop budgets whole, so flat timing across a
+hierarchy does not apply. What is seen at the ports and registers is in the
+interface description (Oakengates-RTE interface).
+
+Normal operation
+----------------
+
+Samples arrive at 60 MS/s on ``clk_smp``. While ``adc_gate`` is high the capture
+unit writes one 32-bit word per sample into the record bank that is filling. A
+bank is three 512x32 macros, so a record holds up to 1536 samples. A pulse of
+fewer than 64 samples is discarded, and samples past 1536 are dropped and the
+record is marked truncated. When the gate falls the bank is swapped, and its
+descriptor (length N, truncated flag, pulse number) crosses to ``clk_dsp`` with
+the bank's ready toggle.
+
+The estimator reads the finished bank at one sample per ``clk_dsp`` cycle, turns
+the lag-one products into instantaneous frequency with a pipelined CORDIC
+arctangent, and fits start frequency and slope by least squares. It then loads
+the fitted words into every target synthesizer's pending registers and frees
+the bank.
+
+Each target synthesizer regenerates the chirp through a quadratic-phase
+accumulator and a quarter-wave sine table, adds its own Doppler phase, and
+scales by its gain. The combiner sums the enabled targets, rounds and saturates
+to 14 bits and writes the asynchronous FIFO. The DAC interface reads one word
+per ``clk_smp`` cycle.
+
+Echoes of the pulse recorded in one bank are timed from the start of the next
+pulse. The host programs delay, gain and Doppler offset per target and the sine
+table, and can read back records, through a 32-bit AHB-Lite slave on ``clk_fab``.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Note
+   * - Targets (``NUM_TARGETS``)
+     - 6
+     - parameter of the top, accepted 4 to 8
+   * - Record banks
+     - 2 x 3 macros
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+   * - Record length N
+     - 64 to 1536 samples
+     - shorter pulses discarded, longer ones truncated
+   * - Sine tables
+     - 3 macros
+     - sky130_sram_1kbyte_1rw1r_32x256_8, two targets a macro
+   * - FIFO
+     - 32 words of 28 bits
+     - flip-flops, one clock gate a word
+   * - Target delay
+     - 128 to 65535 samples
+     - less than the pulse interval, see Echo timing
+   * - Pulse interval
+     - at least N + 80 ``clk_dsp`` cycles after the record ends
+     - 50 us nominal
+
+Sample index and echo timing
+----------------------------
+
+There is one sample index, the FIFO's own word count. The combiner numbers each
+sample that it issues (``issue_index``), and because every issued sample is
+written to the FIFO a fixed number of cycles later, that number is the sample's
+FIFO write index. The DAC interface counts the words it reads (``read_count``).
+Both are 32 bits wide and are cleared together with the FIFO pointers, so word
+w of the FIFO is issued as index w and read as index w.
+
+The capture unit stamps each pulse with ``read_count`` as it is when the first
+sample of the pulse is registered (``s_start``). The DAC reads every cycle once
+running, so word ``s_start`` is presented on the DAC pins one ``clk_smp`` cycle
+after the edge that first samples ``adc_gate`` high. A target with delay d
+therefore presents its first echo sample d + 1 ``clk_smp`` cycles after that
+edge, and the echo covers write indices ``s_start + d`` to
+``s_start + d + N - 1``.
+
+A pulse is accepted once its 64th sample is registered. Only then does the
+pulse-start toggle carry ``s_start`` to ``clk_dsp``, so a short pulse or gate
+chatter moves no echo. By the time the start reaches the targets, the write
+side is at most about 110 samples past ``s_start`` (64 samples, the synchronizer,
+32 FIFO words and about 9 in flight), which is why the delay must be at least
+128.
+
+Each target holds one echo that is playing (active) and one that is waiting
+(next). An accepted pulse start loads next with ``s_start + d``, the record
+length N and F0 and k of the last fit, and the target's current gain and
+Doppler offset. Next becomes active at the first issued sample whose index has
+reached its start, by a signed 32-bit comparison, so a start that has already
+passed begins at once instead of waiting for the index to wrap. An echo that is
+playing is never cut by a pulse start, so an echo may run past the next pulse.
+If a host change of delay makes two echoes overlap, the later one ends the
+earlier when it begins. A start that arrives while next is still waiting replaces it, so the
+delay must be less than the pulse interval for every echo to play. When an echo
+has issued its N samples the target disarms and outputs zero until the next
+echo begins. Clearing the FIFO (a reset of either side) drops both the active
+and the waiting echo, so an old window never matches after the index restarts.
+The 32-bit index wraps after 71.6 s, which is harmless because no echo waits
+that long.
+
+A start is sent for every accepted pulse, also one that finds no free bank, so
+echoes keep their timing while a bank is held. Until the first fit after a
+reset no echo is queued.
+
+Estimator arithmetic
+--------------------
+
+Record words hold I in bits 15:0 and Q in bits 31:16, each the 12-bit ADC value
+sign-extended. For n = 1 to N-1 the estimator forms the lag-one product
+
+.. code-block:: text
+
+   re = I[n] I[n-1] + Q[n] Q[n-1]          (25 bits, signed)
+   im = Q[n] I[n-1] - I[n] Q[n-1]          (25 bits, signed)
+
+and its angle f[n] by CORDIC vectoring. The angle is in turns. If ``re`` is
+negative the vector is first turned by half a turn (x = -re, y = -im, z = 2^19),
+else z = 0. Then for i = 0 to 15, with x and y 27 bits wide and z a 20-bit angle
+in units of 2^-20 turn that wraps modulo one turn:
+
+.. code-block:: text
+
+   if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+   else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+   A[i] = round(atan(2^-i) / (2 pi) * 2^20)
+
+The frequency is ``f = (z + 8) >>> 4`` taken as a 16-bit signed word, in units
+of 2^-16 turn per sample. A product with re = im = 0 is detected ahead of the
+CORDIC and gives f = 0, because the iterations alone would return about 0.277
+turn.
+
+The product at n measures the frequency at n - 1/2, so the fit centres the index
+on m = n - N/2. We keep 2m = 2n - N, which is an integer for odd N too, and
+accumulate over the N-1 products, in 48-bit signed accumulators:
+
+.. code-block:: text
+
+   Sf   = sum f[n]
+   S2mf = sum (2n - N) f[n]
+
+With the sum of m^2 over the same range equal to D/12, D = (N-2)(N-1)N, the
+least-squares slope is 6 S2mf / D in units of 2^-16 turn per sample squared, and
+the centre frequency is Sf / (N-1). The synthesizer works in units of 2^-32 turn,
+so the estimator computes
+
+.. code-block:: text
+
+   R1  = floor(2^37 / (N-1))                      (32 bits, unsigned)
+   R2  = floor(6 * 2^47 / D)                      (32 bits, unsigned)
+   k   = sat32((S2mf * R2 + 2^30) >>> 31)         slope, 2^-32 turn/sample^2
+   A   = (Sf * R1 + 2^20) >>> 21                  centre frequency, 2^-32 turn/sample
+   F0  = wrap32(A - ((k * (N-2)) >>> 1))          first phase step, sample 0 to 1
+
+R1 and R2 depend only on N, so a radix-2 divider computes them while the samples
+stream. At N = 64 they are 2,181,570,690 and 3,377,915,907 and both fit in 32
+bits, which sets the shifts above. ``sat32`` saturates to the signed 32-bit
+range and ``wrap32`` keeps the low 32 bits. The reference model (model/) follows
+these steps bit for bit, and its tests hold the fit to an ideal chirp at N = 64,
+256 and 1536.
+
+Target synthesizer arithmetic
+-----------------------------
+
+The chirp phase P and frequency F are 32-bit words in units of 2^-32 turn. At
+the echo's first sample P = 0 and F = F0. Each later sample takes P + F and
+F + k, both as one-cycle loops, so the phase of echo sample j is the sum of
+F0 + i k over i < j. The Doppler phase Dp is another 32-bit accumulator that adds
+the target's offset fd (2^-32 turn per sample) on every issued sample, in and out
+of the echo window, and carries from pulse to pulse. Each issued sample uses the
+Doppler phase as it stands, and Dp then takes Dp + fd, where fd is the offset of
+the echo loaded last, one that begins with this sample included. The step is
+taken at an echo's first sample whether or not the target is enabled, it is zero
+until the first echo after ``rst_dsp_n``, and Dp adds it only on samples issued
+while the target is enabled. Dp is cleared only by ``rst_dsp_n``. The Doppler phase therefore
+steps by fd times the pulse interval in samples between two echoes, as it does
+for a moving target. A disabled target's accumulators are clock-gated and hold.
+
+On a linear chirp a frequency offset fd is the same signal as a time shift of
+-fd/k samples, so the Doppler phase also gives the range offset that Doppler
+produces, fractions of a sample included. For example, with d = 1000, fd = 5 kHz
+and k = 977 Hz per sample, the echo's matched-filter peak falls at 995 (995.15
+in the model, since the echo's envelope stays at d).
+
+The total phase T = P + Dp addresses the table. ``T[31:30]`` is the quadrant q
+and ``T[29:22]`` the address a. Entry a holds the sine (bits 15:0) and cosine
+(bits 31:16) of the first-quadrant angle (a + 1/2) x 90/256 degrees, both as
+signed 16-bit round(32767 x value). With the word's cosine c and sine s the
+output is as below, the negation taken at 17 bits so that no value wraps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - I
+     - Q
+   * - 0
+     - c
+     - s
+   * - 1
+     - -s
+     - c
+   * - 2
+     - -c
+     - -s
+   * - 3
+     - s
+     - -c
+
+The gain g is a 16-bit unsigned fraction (65535 is just under one). Each
+target's output is ``(I * g) >>> 16`` and ``(Q * g) >>> 16``, 16-bit signed, and
+zero outside its echo window or while it is disabled. The table content is the
+host's, written through the table window. The reference model writes the
+standard table (tests/cases/sine_table.hex) with its generator.
+
+Combiner, FIFO and DAC
+----------------------
+
+The combiner issues at most one sample per ``clk_dsp`` cycle. A sample is issued
+when the FIFO room seen on the write side, less the samples in flight, is at
+least one. The write side sees the read pointer three to four cycles late and
+about nine samples are in flight, so 32 words keep the DAC fed at 60 MS/s with
+any number of targets. It sums the targets' I and Q, takes
+``sat14((sum + 2) >>> 2)`` for each, and writes the FIFO word {Q, I} (Q in bits
+27:14). One target at full gain and full scale therefore reaches the 14-bit
+full scale, and more targets saturate only when their echoes overlap.
+
+The DAC interface starts reading at the first word written after a release of
+either reset, and from then reads one word every ``clk_smp`` cycle. It presents
+the word on ``dac_i`` and ``dac_q`` with ``dac_valid`` high. Finding the FIFO
+empty is an underrun: ``dac_valid`` is low, both outputs are zero, and the
+underrun count advances. Because the combiner issues whenever there is room,
+underruns happen only if ``clk_dsp`` is too slow or held.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Port 0 (read-write)
+     - Port 1 (read)
+   * - u_record_b0_0..2, u_record_b1_0..2
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - capture writes, ``clk_smp``
+     - estimator and host reads, ``clk_dsp``
+   * - u_table_0..2
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - target 2j reads, host writes and reads, ``clk_dsp``
+     - target 2j+1 reads, ``clk_dsp``
+
+Sample n of bank b is word n mod 512 of macro ``u_record_b<b>_<n/512>``. Both
+macros return read data about 0.5 ns after the falling clock edge, and only a
+typical Liberty view exists, so their timing carries a 10% derate and figures
+that rest on it are estimates. Every read is captured by a register at the
+macro face with no logic in between.
+
+A host table write goes to all three tables in one cycle in which no target
+reads any table. The combiner issues at most 60 of every 82.5 cycles on average,
+so such a cycle comes within a few cycles. A host table read uses port 0 of
+u_table_0 under the same rule. Target reads and host writes therefore never
+meet on a word.
+
+Record hold
+-----------
+
+The host sets the hold bit to freeze a finished record for reading. Hold is a
+request to the capture unit, which grants it for the bank that was estimated
+last and that it is not writing, and keeps that bank out of use until the bit is
+cleared. The grant, with the bank's pulse number and length, crosses back and
+shows in the hold status register. While the hold is granted, capture and the
+estimator use the other bank alone, which a 50 us interval allows because a
+1536-sample record is estimated and freed 44.3 us after its pulse starts. A
+pulse that finds no free bank is dropped and counted, and its start still times
+the echoes. If no bank qualifies when the request arrives (for example before
+the first fit), the grant waits for the next one that does. After a reset of
+``clk_smp`` alone the grant is lost and the request, still set, is granted again.
+
+Reads of the held bank never wait. A read of a bank that is not held waits while
+the estimator reads that bank, and returns data that a later pulse can
+overwrite.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source and entry
+     - Registers
+   * - ``clk_dsp``
+     - 12.121 ns
+     - PLL, south side of the keep-out
+     - estimator, synthesizers, tables, combiner, FIFO write, host registers
+   * - ``clk_smp``
+     - 16.666 ns
+     - PLL, south side of the keep-out
+     - capture, record writes, FIFO read, DAC
+   * - ``clk_fab``
+     - 20.0 ns
+     - fabric, south edge
+     - AHB-Lite front end
+   * - ``scan_clk``
+     - 50.0 ns
+     - tester, south edge
+     - every flop in shift, the ``clk_fab`` domain in capture
+
+The three functional clocks are mutually asynchronous and meet only through the
+crossings below. All three must run while any reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks at the registers
+   * - func
+     - 0
+     - 0
+     - ``clk_dsp``, ``clk_smp``, ``clk_fab``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` on all three domains
+   * - capture
+     - 1
+     - 0
+     - ``clk_dsp`` and ``clk_smp`` through their clock controllers,
+       ``scan_clk`` on the ``clk_fab`` domain
+
+Each PLL clock passes through a clock controller. It synchronizes ``scan_en``
+into the PLL clock, opens its gate for exactly two cycles once the synchronized
+``scan_en`` has fallen, and keeps it closed until ``scan_en`` has risen and
+fallen again. The gate is a latch-based gate without test enable, whose enable
+is low whenever the synchronized ``scan_en`` is high, so it is closed through
+shift and at both ``scan_en`` edges. The output mux selects the PLL clock in
+functional mode, ``scan_clk`` while ``scan_en`` is high and the gate's output
+otherwise. It therefore switches only while both of its inputs are low, because
+the tester holds ``scan_clk`` low around each ``scan_en`` edge. The controller is
+held idle while ``test_mode`` is low. The ``clk_fab`` domain takes ``scan_clk``
+in test mode through a plain select, with a delay line on the ``scan_clk`` input
+that brings its registers to the PLL trees' arrival in shift.
+
+Resets
+~~~~~~
+
+Each domain has its own reset port (``rst_dsp_n``, ``rst_smp_n``,
+``rst_fab_n``), held low for at least 16 cycles of the slowest running clock. A
+reset's assertion and its release are both synchronized into its own domain, so
+no register sees a reset edge between clock edges and no enable changes inside
+a setup window. The domain's reset controller then runs a handshake with the
+other two domains:
+
+#. The synchronized request blocks the domain's own crossing updates and RAM
+   selects at once and raises the domain's hold request to the other two.
+#. Each far end holds its crossing ends and the logic acting on crossing events
+   (listed below), then acknowledges.
+#. With both acknowledges in, the domain's registers are reset.
+#. When the port is released, the registers leave reset and the hold request
+   falls. Crossing updates stay blocked until both acknowledges have fallen, so
+   the far ends are watching again before any toggle, pointer or request moves.
+
+Held data fields and RAM contents have no reset. In test mode the synchronizers
+and the handshake are bypassed, and each reset port drives its domain's reset
+directly, so the tester controls reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Own domain
+     - Far ends while held
+   * - ``rst_smp_n``
+     - capture idle, both banks free, hold grant lost, FIFO read side and
+       ``read_count`` cleared, DAC waits for its first word; the underrun count
+       is cleared
+     - ``clk_dsp``: the estimator abandons its pass (no load, no free), the
+       combiner stops, FIFO write side and ``issue_index`` cleared, every
+       target's active and next echo dropped
+   * - ``rst_dsp_n``
+     - every ``clk_dsp`` register, host registers included, returns to its reset
+       value; the tables and records keep their contents
+     - ``clk_smp``: capture abandons any record in progress, marks both banks
+       free, drops the hold grant and waits for a new gate rise after the
+       handshake; FIFO read side and ``read_count`` cleared, DAC waits for its
+       first word. ``clk_fab``: the AHB front end answers every transfer with
+       ERROR
+   * - ``rst_fab_n``
+     - the AHB front end returns to idle
+     - ``clk_dsp``: the host request end is held and takes no request until the
+       handshake ends
+
+A host access in the first cycle after a reset ends is answered normally once
+the handshake has finished. Until then the AHB front end inserts wait states,
+or answers ERROR while ``clk_dsp`` is in reset.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - ``clk_smp``
+     - ``clk_dsp``
+     - bank ready toggles (one a bank) with each bank's held descriptor
+     - toggle synchronizer, qualified data
+   * - ``clk_smp``
+     - ``clk_dsp``
+     - pulse-start toggle with the held ``s_start``
+     - toggle synchronizer, qualified data
+   * - ``clk_dsp``
+     - ``clk_smp``
+     - bank-free toggles (one a bank)
+     - toggle synchronizer
+   * - ``clk_dsp``
+     - ``clk_smp``
+     - FIFO write pointer, FIFO words
+     - Gray synchronizer, qualified data
+   * - ``clk_smp``
+     - ``clk_dsp``
+     - FIFO read pointer
+     - Gray synchronizer
+   * - ``clk_dsp``
+     - ``clk_smp``
+     - hold request
+     - level synchronizer
+   * - ``clk_smp``
+     - ``clk_dsp``
+     - hold grant with the held bank, pulse number and length
+     - level synchronizer, qualified data
+   * - ``clk_smp``
+     - ``clk_dsp``
+     - underrun count
+     - Gray synchronizer
+   * - ``clk_fab``
+     - ``clk_dsp``
+     - host request (address, write data, direction)
+     - four-phase handshake, held fields
+   * - ``clk_dsp``
+     - ``clk_fab``
+     - response (read data, error)
+     - four-phase handshake, held fields
+   * - each domain
+     - the other two
+     - reset hold request and acknowledge
+     - level synchronizer
+
+Every synchronizer has two stages. Every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of 10 ns with ``set_false_path -hold``,
+and no clock groups are declared. All host-visible state lives in the
+``clk_dsp`` domain, and capture status crosses with the descriptors, so
+``clk_fab`` and ``clk_smp`` never meet. A held field is written no later than
+its toggle, level or pointer, and stays unchanged until the far end has taken
+it.
+
+Timing budgets
+--------------
+
+Within one ``clk_dsp`` cycle we allow about 9.4 ns of slow-corner logic and
+wire. The scan flop's clock-to-output (0.76 ns) and setup with its scan mux
+(0.47 ns), 0.364 ns of uncertainty, the 5% data derate, 0.6 ns of skew and the
+derate on unshared clock paths take the rest. Multipliers take two stages, the
+CORDIC takes one iteration a stage, and the 32-bit phase and frequency loops and
+the 48-bit fit accumulators stay single-cycle.
+
+The parameter bound is the record length plus 80 ``clk_dsp`` cycles from the
+bank swap. The schedule, in ``clk_dsp`` cycles after the swap, is the toggle
+synchronizer and start (3), the read pipeline (3), the lag product (3), the
+arctangent (17), the m f product and accumulation (3), so the last product is
+summed at N + 29. The slope product takes 3 cycles, F0 4 more and the load into
+every synthesizer's pending registers 2, for N + 38 and a margin of 42 cycles.
+The estimator reports the cycles from the first ``clk_dsp`` edge after the swap
+to the load, and the workload run checks the margin on every pulse.
+
+Floorplan
+---------
+
+Starting utilization is the cell area of the scan-inserted netlist, taps and
+macros included, over the core less the keep-out. The plan's estimate of about
+0.50 mm² of cells and 2.28 mm² of macros gives a core of about 6.27 mm², or
+3,170 by 1,980 um at 1.6:1. The first synthesis recomputes this, and the flow's
+floorplan script holds the result.
+
+.. code-block:: text
+
+           west                                                           east
+    north  +-------------------------------------------------+---------+----------+
+           | bank 1 write channel                            |         |   PLL    |
+           | [u_record_b1_0] [u_record_b1_1] [u_record_b1_2] | table   +-clk pins-+
+           |     read faces down                             | column  |  clock   |
+    ADC -> |  central channel: face registers, estimator     | and     | combiner | -> DAC
+           |     read faces up                               | targets | FIFO     |
+           | [u_record_b0_0] [u_record_b0_1] [u_record_b0_2] |         |          |
+           | bank 0 write channel                            |         | AHB      |
+    south  +-------------------------------------------------+---------+----------+
+             test pins, resets, clk_fab                            AHB pins
+
+The record macros stand in two rows of three across the west 70% of the die.
+Port 1, the read side, faces the central channel in both rows, so the estimator
+has every read face beside it. Port 0 faces the outer channels, where each
+bank's write bus runs east from the ADC registers at the west edge. The table
+macros stand in a column east of the record array, with the face registers of
+their two targets on their port sides and the synthesizers beside them. The
+combiner, FIFO and DAC interface sit in the east strip below the keep-out, the
+AHB slave in the south-east corner by its pins, and the clock controllers under
+the keep-out by the clock pins. Macros have at least 50 um of channel to each
+other.
+
+The keep-out is a 300 x 300 um placement, routing and grid blockage on every
+layer at the northeast corner. Signals use met1 to met4. The grid has met1
+rails, met4 straps between macros and met5 straps over everything but the
+keep-out, which reach the macros' met4 rings. The supply pins are the met5
+strap ends on the west and east edges, and IR drop is judged from them, with
+5 mW for each record macro and 4 mW for each table macro added to the
+workload's power against a limit of 3% a rail.
+
+Clock structure
+---------------
+
+The insertion limit of 3.5 ns from the PLL pin includes the clock controller,
+and both PLL clocks must reach the far west of a 3.2 mm die. We budget 0.8 ns
+for the controller, 1.4 ns for a trunk and 1.1 ns for the leaf trees. A script
+of our own places clkbuf_16 repeaters along a fixed route on met3 and met4 with
+double width and spacing, one trunk per PLL clock along the central channel,
+with branches through the channels between macro columns. The tree builder then
+builds the leaf trees from the trunk taps. Skew is held to 0.6 ns in each
+domain and in shift, where every register is on ``scan_clk``.
+
+Test
+----
+
+Full scan with 16 chains of at most 600 flops, each within one clock domain,
+stitched by location after global placement. No chain ends on a synchronizer's
+first stage. The clock controllers' flops are left off the chains because they
+make the capture clocks. Clock gates are sky130_fd_sc_hd__sdlclkp cells with
+their test enable on ``scan_en``. They gate each target synthesizer's
+accumulators, table reads and gain path while it is disabled, the estimator
+datapath between records, each FIFO word and each host register word. The scan
+ports stand in the RTL with ``scan_out`` tied low until insertion.
