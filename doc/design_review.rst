@@ -176,3 +176,145 @@ Second reading
        after the far ends acknowledge. Test mode keeps the direct path.
      - not visible in zero-delay simulation; the reset structure is held by
        the sign-off crossings check (reset scheme) on the final netlist
+
+Review of the changed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The far ends held their crossing ends but were never brought back in
+       step. After ``rst_smp_n`` with bank 0's ready toggle at 1, ``clk_dsp``
+       saw a ready that never happened and fitted a bank that capture was
+       writing. After ``rst_dsp_n`` the DAC side still saw the old write
+       pointer 17 and read stale words.
+     - critical
+     - While holding, the far end keeps its receiving side at the sender's
+       reset state (pointer synchronizers cleared, toggle detectors following
+       without events) and discards any event seen in the hold.
+     - bench runs ``reset_smp`` and ``reset_dsp`` after pulses that leave
+       every toggle at 1
+   * - C2
+     - Overlapping resets had no rule. If acknowledges were blocked nobody
+       acknowledged at power-on, and if a domain in reset did not acknowledge,
+       a short ``rst_dsp_n`` inside a long ``rst_smp_n`` never took effect.
+     - critical
+     - Acknowledges are never blocked or reset, a domain in reset acknowledges
+       at once, and every domain spends at least one cycle in reset.
+     - every bench run (all three resets at power-on); overlapping resets in
+       ``reset_smp``
+   * - C3
+     - An AHB request left high across a ``clk_dsp`` reset was performed after
+       the host had been answered ERROR.
+     - major
+     - The front end drops its request on the ``clk_dsp`` hold, and the
+       ``clk_dsp`` end takes only a request level change seen after both holds.
+     - bench run ``reset_dsp`` (reset in each ``clk_fab`` cycle of a write,
+       then a read-back)
+   * - C4
+     - About nine samples in flight at ``rst_smp_n`` landed in FIFO words 0 to
+       8, so every later echo was nine samples late.
+     - major
+     - In-flight samples are discarded and the write pointer stays at 0 for
+       the whole hold.
+     - bench run ``reset_smp`` (echo delay exact after the release)
+   * - C5
+     - A gate already high at a release recorded the rest of a pulse, and a
+       pulse taken before the DAC's first word put its echo at d + 12.
+     - major
+     - After a reset capture waits for the gate to be low and the DAC to run.
+     - bench run ``reset_smp``
+   * - C6
+     - A waiting echo could begin while another still played, with no stated
+       outcome.
+     - major
+     - The later echo ends the earlier when it begins.
+     - bench run ``targets`` (delay change between pulses)
+   * - C7
+     - At seven or eight targets three tables give six read ports for eight
+       reads a sample.
+     - major
+     - The block has ceil(``NUM_TARGETS``/2) tables, three at 5 or 6.
+     - the top's table count; ``NUM_TARGETS`` is 6
+   * - C8
+     - With no minimum low time of ``scan_en`` in capture, a window of one
+       ``scan_clk`` period clipped the second ``clk_smp`` pulse.
+     - major
+     - ``scan_en`` stays low at least 10 ``clk_smp`` cycles in capture.
+     - bench run ``testmode``; the controllers' netlist simulation
+   * - C9
+     - An access in the first ``clk_fab`` cycle after ``rst_fab_n`` met a front
+       end still in reset and ended OKAY with no effect.
+     - major
+     - ``hreadyout`` is low while the front end is in reset or its handshake,
+       so the access waits and is then taken.
+     - bench run ``reset_fab``
+   * - C10
+     - A zero lag product gave f = 18183 rather than 0.
+     - minor
+     - A zero product is detected ahead of the CORDIC.
+     - model test; bench run ``records``
+   * - C11
+     - The echo's d + 1 timing was ambiguous by one sample.
+     - minor
+     - ``s_start`` is the word the DAC presents at the edge after edge 0.
+     - bench run ``workload`` (every echo sample at its edge)
+   * - C12
+     - FIT_LATENCY is exact only to one cycle, and a 1536-sample record is
+       freed at 44.7 us, not 44.3 us.
+     - minor
+     - Both corrected in the documents.
+     - bench run ``workload``
+   * - C13
+     - Five same-cycle events had no outcome (fit load and start, an enable
+       write at an echo's first sample, a hold request as a bank is chosen, a
+       bank freed mid-pulse, torn FIT reads).
+     - minor
+     - Each outcome is stated in the interface description.
+     - bench runs ``targets`` and ``hold``
+   * - C14
+     - The start comparison and the outcome of a DELAY below 128 were not
+       stated.
+     - minor
+     - A signed 32-bit comparison, and a late echo begins at once at full
+       length.
+     - model tests; bench run ``registers``
+   * - C15
+     - UNDERRUN_COUNT kept its value through ``rst_dsp_n`` against its stated
+       reset value.
+     - minor
+     - The register map says it is cleared by ``rst_smp_n`` only.
+     - bench run ``reset_dsp``
+   * - C16
+     - The ``clk_fab`` to ``clk_smp`` handshake served nothing.
+     - minor
+     - Those two domains shake hands only with ``clk_dsp``.
+     - bench run ``reset_fab``
+   * - C17
+     - The record macro has addr1[8:7] on its port 0 face and port 0's
+       controls on its west side, unlike the drawing.
+     - minor
+     - The floorplan scripts and the floorplan check use the LEF's real pin
+       sides.
+     - floorplan check in CI
+   * - C18
+     - Gate chatter right after a 64-sample pulse could rewrite the stamp
+       before ``clk_dsp`` took it.
+     - minor
+     - The held start stamp is a separate register written only at
+       acceptance.
+     - bench run ``records`` (chatter after a short pulse)
+   * - C19
+     - Sixteen chains of 600 may be too few for the ``clk_dsp`` flops at eight
+       targets.
+     - minor
+     - None now: ``NUM_TARGETS`` is 6, and the flop count per domain is taken
+       from the scan-inserted netlist before stitching.
+     - scan insertion in the first full pass

@@ -99,7 +99,8 @@ ADC and DAC timing
 ``adc_i``, ``adc_q`` and ``adc_gate`` are sampled on each rising edge of
 ``clk_smp``. The samples of a pulse are those taken at the edges that sample
 ``adc_gate`` high. The first such edge (edge 0) stamps the pulse with the DAC
-read index ``s_start``. A pulse is accepted at its 64th sample, recorded if a
+read index ``s_start``, which is the index of the word the DAC presents at
+edge 1, the edge after edge 0. A pulse is accepted at its 64th sample, recorded if a
 bank is free, and ends at the first edge that samples ``adc_gate`` low.
 
 The DAC outputs change on rising edges of ``clk_smp``. Once running, the DAC
@@ -128,10 +129,13 @@ any of these, without side effect:
 - an ``hsize`` other than 2, or ``haddr[1:0]`` other than 0
 - an address in no window below, or a target number of ``NUM_TARGETS`` or more
 - a write to a read-only register or to the record window
-- any transfer while ``clk_dsp`` is in reset or its reset handshake is running
+- any transfer while ``clk_dsp`` is in reset or its reset handshake is running,
+  and one that was waiting when that began
 
 IDLE and BUSY transfers get a zero-wait OKAY. ``hreadyout`` is high when no
-transfer is pending. A transfer begun while ``rst_fab_n`` is low is not taken.
+transfer is pending. While the front end is in reset or its reset handshake runs,
+``hreadyout`` is low, so a transfer placed on the bus then waits and is taken
+once the handshake has ended.
 
 Register map
 ~~~~~~~~~~~~
@@ -181,9 +185,9 @@ ignore writes.
    * - 0x0018
      - UNDERRUN_COUNT
      - R
-     - 0
+     - see fields
      - [15:0] DAC underruns since the DAC's first word, wrapping; cleared by
-       ``rst_smp_n``
+       ``rst_smp_n`` only
    * - 0x001C
      - HOLD_STATUS
      - R
@@ -210,7 +214,8 @@ ignore writes.
      - R
      - 0
      - [15:0] ``clk_dsp`` cycles from the first edge after the bank swap to the
-       load of the last synthesizer, last fit
+       load of the last synthesizer, last fit, exact to one cycle because the
+       swap and that edge are on unrelated clocks
    * - 0x0030
      - DROP_COUNT
      - R
@@ -249,6 +254,15 @@ at 1. A write of a value outside a field's stated range is stored as written.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
+- FIT_START, FIT_SLOPE, FIT_RECORD, FIT_LATENCY and FIT_COUNT change together
+  in the cycle of a fit's load. They are read one transfer at a time, so a host
+  that needs a consistent set reads FIT_COUNT before and after them.
+- A pulse start in the cycle of a fit's load takes the fit before it.
+- A waiting echo whose start has passed when it arrives (a DELAY below 128, or
+  a late start) begins at once, with its full length, later than its delay.
+- A hold request in the cycle that capture chooses a bank for a new pulse is
+  granted for another qualifying bank, or waits. A bank freed after a pulse's
+  edge 0 serves the next pulse, not that one.
 - A target's DELAY, GAIN and DOPPLER are taken when an accepted pulse start
   reaches the target, together with F0, k and N of the last fit, and hold for
   that echo. A write in the same ``clk_dsp`` cycle as the start counts for the
@@ -256,7 +270,7 @@ Where requests meet
 - The Doppler phase steps by the offset of the echo loaded last, so a new
   DOPPLER value moves the phase from its echo's start onward.
 - TARGET_ENABLE is read when an echo begins: a target plays an echo only if it
-  is enabled at the echo's first sample, and stops at once if it is disabled
+  is enabled in the cycle of the echo's first sample, and stops at once if it is disabled
   during it. A target enabled during an echo stays silent until its next echo.
   Pulse starts and fits load every target, enabled or not.
 - A table write is delayed until a cycle in which no target reads a table, then

@@ -60,7 +60,8 @@ Sizes
      - shorter pulses discarded, longer ones truncated
    * - Sine tables
      - 3 macros
-     - sky130_sram_1kbyte_1rw1r_32x256_8, two targets a macro
+     - sky130_sram_1kbyte_1rw1r_32x256_8, two targets a macro, so
+       ceil(``NUM_TARGETS``/2) macros
    * - FIFO
      - 32 words of 28 bits
      - flip-flops, one clock gate a word
@@ -89,7 +90,10 @@ therefore presents its first echo sample d + 1 ``clk_smp`` cycles after that
 edge, and the echo covers write indices ``s_start + d`` to
 ``s_start + d + N - 1``.
 
-A pulse is accepted once its 64th sample is registered. Only then does the
+After a reset of either ``clk_smp`` or ``clk_dsp``, capture ignores the gate
+until it has seen it low and the DAC has read its first word, so the relation
+above holds from the first pulse it takes. A pulse is accepted once its 64th
+sample is registered. Only then does the
 pulse-start toggle carry ``s_start`` to ``clk_dsp``, so a short pulse or gate
 chatter moves no echo. By the time the start reaches the targets, the write
 side is at most about 110 samples past ``s_start`` (64 samples, the synchronizer,
@@ -285,7 +289,8 @@ last and that it is not writing, and keeps that bank out of use until the bit is
 cleared. The grant, with the bank's pulse number and length, crosses back and
 shows in the hold status register. While the hold is granted, capture and the
 estimator use the other bank alone, which a 50 us interval allows because a
-1536-sample record is estimated and freed 44.3 us after its pulse starts. A
+1536-sample record is estimated and freed 44.7 us after its pulse starts
+(25.6 us of pulse and N + 38 cycles of 12.121 ns). A
 pulse that finds no free bank is dropped and counted, and its start still times
 the echoes. If no bank qualifies when the request arrives (for example before
 the first fit), the grant waits for the next one that does. After a reset of
@@ -323,7 +328,9 @@ Clocks, resets and modes
      - every flop in shift, the ``clk_fab`` domain in capture
 
 The three functional clocks are mutually asynchronous and meet only through the
-crossings below. All three must run while any reset is asserted.
+crossings below. All three must run while any reset is asserted. In capture
+mode ``scan_en`` stays low for at least 10 cycles of ``clk_smp`` (167 ns), long
+enough for the slower controller to pass both of its pulses.
 
 .. list-table::
    :header-rows: 1
@@ -363,20 +370,36 @@ Resets
 ~~~~~~
 
 Each domain has its own reset port (``rst_dsp_n``, ``rst_smp_n``,
-``rst_fab_n``), held low for at least 16 cycles of the slowest running clock. A
+``rst_fab_n``), held low for at least 16 cycles of the slowest running clock
+(320 ns). A
 reset's assertion and its release are both synchronized into its own domain, so
 no register sees a reset edge between clock edges and no enable changes inside
 a setup window. The domain's reset controller then runs a handshake with the
-other two domains:
+domains it shares crossings with. ``clk_dsp`` shakes hands with both others,
+while ``clk_smp`` and ``clk_fab`` share no crossing and shake hands only with
+``clk_dsp``:
 
 #. The synchronized request blocks the domain's own crossing updates and RAM
    selects at once and raises the domain's hold request to the other two.
 #. Each far end holds its crossing ends and the logic acting on crossing events
-   (listed below), then acknowledges.
+   (listed below), then acknowledges. While it holds, the far end keeps its
+   receiving side at the sender's reset state. Pointer synchronizers are
+   cleared, toggle detectors follow the synchronized toggle without producing
+   events, and any event seen during the hold is discarded. When the hold ends
+   the two sides therefore agree, with no phantom event and no stale pointer.
 #. With both acknowledges in, the domain's registers are reset.
 #. When the port is released, the registers leave reset and the hold request
    falls. Crossing updates stay blocked until both acknowledges have fallen, so
    the far ends are watching again before any toggle, pointer or request moves.
+
+Acknowledges are never blocked and never reset, and a domain that is itself in
+reset still acknowledges at once. Resets that overlap, including all three at
+power-on, therefore always complete, and each domain's registers spend at
+least one cycle in reset however short its port pulse. Samples already issued
+when ``clk_smp`` resets are discarded, so no word issued before the FIFO clear
+is written after it. The AHB front end drops a pending request as soon as it
+sees the ``clk_dsp`` hold, and the ``clk_dsp`` end takes a request only on a
+change of the synchronized level seen after both ends have left their holds.
 
 Held data fields and RAM contents have no reset. In test mode the synchronizers
 and the handshake are bypassed, and each reset port drives its domain's reset
@@ -390,8 +413,8 @@ directly, so the tester controls reset.
      - Far ends while held
    * - ``rst_smp_n``
      - capture idle, both banks free, hold grant lost, FIFO read side and
-       ``read_count`` cleared, DAC waits for its first word; the underrun count
-       is cleared
+       ``read_count`` cleared, DAC waits for its first word, capture waits for
+       the gate to be low and the DAC to run; the underrun count is cleared
      - ``clk_dsp``: the estimator abandons its pass (no load, no free), the
        combiner stops, FIFO write side and ``issue_index`` cleared, every
        target's active and next echo dropped
@@ -408,9 +431,11 @@ directly, so the tester controls reset.
      - ``clk_dsp``: the host request end is held and takes no request until the
        handshake ends
 
-A host access in the first cycle after a reset ends is answered normally once
-the handshake has finished. Until then the AHB front end inserts wait states,
-or answers ERROR while ``clk_dsp`` is in reset.
+While the AHB front end is in reset, and until its handshake has ended,
+``hreadyout`` is low, so a transfer placed on the bus in the first cycle after
+``rst_fab_n`` rises waits and is then taken normally. A transfer while
+``clk_dsp`` is in reset or in its handshake is answered ERROR, and the first one
+after that handshake has ended is answered normally.
 
 Crossings
 ---------

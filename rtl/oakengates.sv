@@ -66,7 +66,8 @@ module oakengates
     .clk_out   (fab_clock)
   );
 
-  // reset handshake, far ends ordered {second, first} as listed per domain
+  // reset handshake; clk_smp and clk_fab share no crossing, so each of them
+  // shakes hands with clk_dsp alone and its unused far end mirrors its own request
   logic dsp_request;
   logic smp_request;
   logic fab_request;
@@ -106,8 +107,8 @@ module oakengates
     .clk             (smp_clock),
     .reset_n_in      (rst_smp_n),
     .test_mode       (test_mode),
-    .far_request     ({fab_request, dsp_request}),
-    .far_acknowledge ({fab_acknowledge_smp, dsp_acknowledge_smp}),
+    .far_request     ({1'b0, dsp_request}),
+    .far_acknowledge ({smp_request, dsp_acknowledge_smp}),
     .request         (smp_request),
     .acknowledge     ({smp_acknowledge_fab, smp_acknowledge_dsp}),
     .far_hold        ({smp_hold_fab, smp_hold_dsp}),
@@ -119,8 +120,8 @@ module oakengates
     .clk             (fab_clock),
     .reset_n_in      (rst_fab_n),
     .test_mode       (test_mode),
-    .far_request     ({smp_request, dsp_request}),
-    .far_acknowledge ({smp_acknowledge_fab, dsp_acknowledge_fab}),
+    .far_request     ({1'b0, dsp_request}),
+    .far_acknowledge ({fab_request, dsp_acknowledge_fab}),
     .request         (fab_request),
     .acknowledge     ({fab_acknowledge_smp, fab_acknowledge_dsp}),
     .far_hold        ({fab_hold_smp, fab_hold_dsp}),
