@@ -214,8 +214,9 @@ Review of the changed plan
      - An AHB request left high across a ``clk_dsp`` reset was performed after
        the host had been answered ERROR.
      - major
-     - The front end drops its request on the ``clk_dsp`` hold, and the
-       ``clk_dsp`` end takes only a request level change seen after both holds.
+     - The front end drops its request on the ``clk_dsp`` hold and raises
+       none while it lasts, and the ``clk_dsp`` end takes no request while
+       either hold is up.
      - bench run ``reset_dsp`` (reset in each ``clk_fab`` cycle of a write,
        then a read-back)
    * - C4

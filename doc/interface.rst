@@ -122,8 +122,11 @@ AHB-Lite
 --------
 
 The slave takes 32-bit accesses (``hsize`` = 2) at word-aligned addresses. It
-answers OKAY with wait states while the request crosses to ``clk_dsp`` and back,
-typically 8 to 12 ``clk_fab`` cycles. It answers the two-cycle ERROR response to
+answers OKAY with wait states while the request crosses to ``clk_dsp`` and back.
+At the nominal clocks a register or target access has 4 wait states for a read
+and 5 for a write, a table access 5 to 6 and a record read 6 to 7 when nothing
+delays it, and accesses back to back take 8 ``clk_fab`` cycles each. All address
+checks are made in the front end, so an ERROR never crosses. It answers the two-cycle ERROR response to
 any of these, without side effect:
 
 - an ``hsize`` other than 2, or ``haddr[1:0]`` other than 0
@@ -170,7 +173,7 @@ ignore writes.
      - STATUS
      - R
      - 0
-     - [0] estimator busy, [1] bank being estimated, [2] a fit has completed,
+     - [0] estimator reading a bank, [1] that bank, [2] a fit has completed,
        [3] hold granted, [4] held bank
    * - 0x0010
      - PULSE_COUNT
@@ -193,7 +196,8 @@ ignore writes.
      - R
      - 0
      - [15:0] held pulse number, [26:16] held length, [27] held bank,
-       [31] granted
+       [31] granted; the bank, pulse and length are taken when the grant
+       arrives and keep their last values after it ends
    * - 0x0020
      - FIT_START
      - R
@@ -285,5 +289,13 @@ Where requests meet
   within a few ``clk_smp`` cycles if a bank qualifies, and otherwise after the
   next fit. Clearing HOLD releases the bank, and HOLD_STATUS shows not granted
   once capture has seen the release.
+- A table write still waiting when the ``clk_dsp`` hold begins ends with
+  ERROR, but may already have been written if ``clk_dsp`` performed it just
+  before.
+- A write whose data phase is under way when ``rst_fab_n`` falls may be
+  performed with the write data then on the bus, because the front end sees the
+  reset only after its synchronizer.
+- A read of UNDERRUN_COUNT while ``clk_smp`` is in reset may return a mixture
+  of the old count and zero.
 - If several accesses are pending, the front end takes them one at a time in
   bus order, since AHB-Lite has a single master.

@@ -50,8 +50,9 @@ Sizes
      - Value
      - Note
    * - Targets (``NUM_TARGETS``)
-     - 6
-     - parameter of the top, accepted 4 to 8
+     - 5
+     - parameter of the top, accepted 4 to 8, set from the first synthesis
+       (see below)
    * - Record banks
      - 2 x 3 macros
      - sky130_sram_2kbyte_1rw1r_32x512_8
@@ -72,6 +73,14 @@ Sizes
      - at least N + 80 ``clk_dsp`` cycles after the record ends
      - 50 us nominal
 
+The first synthesis of the whole block at six targets gave 49,343 cells, of
+which the estimator takes about 15,000 and each target about 4,600 (run record
+trial-synthesis). Five targets give about 44,800 cells and four about 40,200.
+Four would come nearest the planned 38,000 placed cells but leave two table
+macros, eight in all, against the nine that the requirements name, so we set
+``NUM_TARGETS`` to 5, the nearest of the values that keep three tables. The
+third table's port 1 is then unused.
+
 Sample index and echo timing
 ----------------------------
 
@@ -82,8 +91,9 @@ FIFO write index. The DAC interface counts the words it reads (``read_count``).
 Both are 32 bits wide and are cleared together with the FIFO pointers, so word
 w of the FIFO is issued as index w and read as index w.
 
-The capture unit stamps each pulse with ``read_count`` as it is when the first
-sample of the pulse is registered (``s_start``). The DAC reads every cycle once
+The capture unit stamps each pulse with ``read_count`` as it stands after edge
+0, the edge that registers the pulse's first sample (``s_start``). That is the
+index of the word the DAC presents at the next edge. The DAC reads every cycle once
 running, so word ``s_start`` is presented on the DAC pins one ``clk_smp`` cycle
 after the edge that first samples ``adc_gate`` high. A target with delay d
 therefore presents its first echo sample d + 1 ``clk_smp`` cycles after that
@@ -172,7 +182,9 @@ so the estimator computes
 R1 and R2 depend only on N, so a radix-2 divider computes them while the samples
 stream. At N = 64 they are 2,181,570,690 and 3,377,915,907 and both fit in 32
 bits, which sets the shifts above. ``sat32`` saturates to the signed 32-bit
-range and ``wrap32`` keeps the low 32 bits. The reference model (model/) follows
+range and ``wrap32`` keeps the low 32 bits. For N >= 64 the slope's magnitude
+stays below 3 x 2^31/(N-1), so ``sat32`` never acts and the hardware keeps the
+low 32 bits. The reference model (model/) follows
 these steps bit for bit, and its tests hold the fit to an ideal chirp at N = 64,
 256 and 1536.
 
@@ -284,17 +296,19 @@ Record hold
 -----------
 
 The host sets the hold bit to freeze a finished record for reading. Hold is a
-request to the capture unit, which grants it for the bank that was estimated
-last and that it is not writing, and keeps that bank out of use until the bit is
+request to the capture unit, which grants it for the most recently estimated
+bank among those that hold an estimated record and are not being written, and keeps that bank out of use until the bit is
 cleared. The grant, with the bank's pulse number and length, crosses back and
 shows in the hold status register. While the hold is granted, capture and the
 estimator use the other bank alone, which a 50 us interval allows because a
 1536-sample record is estimated and freed 44.7 us after its pulse starts
-(25.6 us of pulse and N + 38 cycles of 12.121 ns). A
+(25.6 us of pulse and N + 35 cycles of 12.121 ns). A
 pulse that finds no free bank is dropped and counted, and its start still times
 the echoes. If no bank qualifies when the request arrives (for example before
-the first fit), the grant waits for the next one that does. After a reset of
-``clk_smp`` alone the grant is lost and the request, still set, is granted again.
+the first fit), the grant waits for the next one that does. A bank loses its
+estimated record when capture starts writing it, even for a pulse that is then
+discarded, and if a pulse and the grant want the same bank in one cycle the
+pulse wins. After a reset of ``clk_smp`` alone the grant is lost and the request, still set, is granted again.
 
 Reads of the held bank never wait. A read of a bank that is not held waits while
 the estimator reads that bank, and returns data that a later pulse can
@@ -392,14 +406,22 @@ while ``clk_smp`` and ``clk_fab`` share no crossing and shake hands only with
    falls. Crossing updates stay blocked until both acknowledges have fallen, so
    the far ends are watching again before any toggle, pointer or request moves.
 
+A reset request that falls before both acknowledges arrive still runs a full
+reset of the domain. While ``clk_dsp`` is in its handshake, capture returns its
+ready and start toggles to zero, and a free toggle for a bank that is not full
+is ignored, so the toggles' return to zero around either reset makes no event.
+While the ``clk_smp`` handshake blocks reads, ``dac_valid`` is low and no
+underrun is counted.
+
 Acknowledges are never blocked and never reset, and a domain that is itself in
 reset still acknowledges at once. Resets that overlap, including all three at
 power-on, therefore always complete, and each domain's registers spend at
 least one cycle in reset however short its port pulse. Samples already issued
 when ``clk_smp`` resets are discarded, so no word issued before the FIFO clear
 is written after it. The AHB front end drops a pending request as soon as it
-sees the ``clk_dsp`` hold, and the ``clk_dsp`` end takes a request only on a
-change of the synchronized level seen after both ends have left their holds.
+sees the ``clk_dsp`` hold and raises none while it lasts, and the ``clk_dsp``
+end takes no request while either hold is up, so a request it sees after the
+holds is always a new one.
 
 Held data fields and RAM contents have no reset. In test mode the synchronizers
 and the handshake are bypassed, and each reset port drives its domain's reset
@@ -485,7 +507,7 @@ Crossings
      - four-phase handshake, held fields
    * - ``clk_dsp``
      - ``clk_fab``
-     - response (read data, error)
+     - response (read data)
      - four-phase handshake, held fields
    * - each domain
      - the other two
@@ -506,16 +528,21 @@ Timing budgets
 Within one ``clk_dsp`` cycle we allow about 9.4 ns of slow-corner logic and
 wire. The scan flop's clock-to-output (0.76 ns) and setup with its scan mux
 (0.47 ns), 0.364 ns of uncertainty, the 5% data derate, 0.6 ns of skew and the
-derate on unshared clock paths take the rest. Multipliers take two stages, the
-CORDIC takes one iteration a stage, and the 32-bit phase and frequency loops and
-the 48-bit fit accumulators stay single-cycle.
+derate on unshared clock paths take the rest. The lag product forms its four
+12x12 products in one stage and their sum and difference in the next, the gain
+products take two stages, the CORDIC takes one iteration a stage, and the 32-bit
+phase and frequency loops and the 48-bit fit accumulators stay single-cycle. The
+fit has one 37x16 multiplier in three stages, so a product with a 32-bit
+reciprocal takes two passes. It also forms D at the start of each record.
 
 The parameter bound is the record length plus 80 ``clk_dsp`` cycles from the
-bank swap. The schedule, in ``clk_dsp`` cycles after the swap, is the toggle
-synchronizer and start (3), the read pipeline (3), the lag product (3), the
-arctangent (17), the m f product and accumulation (3), so the last product is
-summed at N + 29. The slope product takes 3 cycles, F0 4 more and the load into
-every synthesizer's pending registers 2, for N + 38 and a margin of 42 cycles.
+bank swap. The schedule, in ``clk_dsp`` cycles after the edge at which the first
+synchronizer stage takes the toggle, is the synchronizer and start (2), the
+record read (3), the lag product (2), the arctangent (17) and the m f product
+and accumulation (3), so the last product is summed at N + 26. The slope k is in
+the multiplier's output register at N + 30 and F0 at N + 33, the load strobe
+rises at N + 34, and the targets take the fit at N + 35, a margin of 45
+cycles.
 The estimator reports the cycles from the first ``clk_dsp`` edge after the swap
 to the load, and the workload run checks the margin on every pulse.
 

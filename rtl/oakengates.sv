@@ -2,7 +2,7 @@
 module oakengates
   import oakengates_pkg::*;
 #(
-  parameter int NUM_TARGETS = 6
+  parameter int NUM_TARGETS = 5
 ) (
   input  logic        clk_dsp,
   input  logic        clk_smp,

@@ -29,7 +29,7 @@ package oakengates_pkg;
   localparam int RECORD_READ_LATENCY = 3;
 
   // target pipeline, issue cycle to the cycle its sample leaves the target
-  localparam int TARGET_LATENCY = 5;
+  localparam int TARGET_LATENCY = 6;
 
   // host parameter fields
   localparam logic [1:0] PARAM_DELAY = 2'd0;
