@@ -141,13 +141,17 @@ module record_store
   logic       host_bank_face;
   logic [1:0] host_macro_face;
 
+  // The host's bank and address come from clk_fab request registers, so they are taken only
+  // while host_read, which follows the request's synchronizer, says they are settled.
   always_ff @(posedge clk_dsp) begin
     estimator_bank_delayed <= estimator_bank;
     estimator_macro_delayed <= estimator_address[RECORD_ADDRESS_WIDTH-1:WORD_WIDTH];
     estimator_bank_face <= estimator_bank_delayed;
     estimator_macro_face <= estimator_macro_delayed;
-    host_bank_delayed <= host_bank;
-    host_macro_delayed <= host_address[RECORD_ADDRESS_WIDTH-1:WORD_WIDTH];
+    if (host_read) begin
+      host_bank_delayed <= host_bank;
+      host_macro_delayed <= host_address[RECORD_ADDRESS_WIDTH-1:WORD_WIDTH];
+    end
     host_bank_face <= host_bank_delayed;
     host_macro_face <= host_macro_delayed;
   end
