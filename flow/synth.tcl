@@ -13,11 +13,21 @@ read_slang {*}$::env(RTL_FILES) --top $design
 hierarchy -check -top $design
 
 # generic synthesis
+synth -top $design -flatten -booth -run :fine
+
+# fine synthesis
+# The fine steps of synth run here with -keepdc on every opt. Without it, opt_dff ties a register
+# that has no reset and a constant D input to that constant, which holds only after the first
+# clock, and the registers behind it get a next state that differs from the RTL's.
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
 # Yosys's own ABC pass is skipped and the $lcu cells map to Kogge-Stone prefix adders, because
 # the default path gives ripple-carry adders that are far too slow at the ss corner.
-synth -top $design -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -keepdc
 yosys rename -wire
-opt -purge
+opt -purge -keepdc
 
 # flops and logic at the slow corner
 set dont_use {}
