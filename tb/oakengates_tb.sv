@@ -2731,7 +2731,7 @@ module oakengates_tb;
   endtask
 
   // a register read clocked by scan_clk, as the clk_fab domain is in test mode
-  task automatic scan_read(logic [15:0] address, output logic [31:0] data, output int waits);
+  task automatic scan_read(logic [15:0] address, output logic [31:0] data, output int waits, output logic [1:0] status);
     hsel = 1'b1;
     htrans = 2'b10;
     haddr = address;
@@ -2746,9 +2746,19 @@ module oakengates_tb;
       waits++;
     end
     data = hrdata;
+    status = {hreadyout, hresp};
+  endtask
+
+  // Inserted chains have at most 600 flops, so ones shifted in for 600 pulses
+  // reach every scan_out bit. Before insertion scan_out is tied low.
+  task automatic find_scan_chains(output bit inserted);
+    scan_in = '1;
+    scan_pulses(600);
+    inserted = scan_out == '1;
     checks++;
-    if (!hreadyout || hresp)
-      fail($sformatf("read of 0x%04h in shift ends with hreadyout %b hresp %b", address, hreadyout, hresp));
+    if (scan_out != '1 && scan_out != '0)
+      fail($sformatf("scan_out %04h after 600 shift pulses with scan_in high", scan_out));
+    scan_in = '0;
   endtask
 
   task automatic run_test_mode();
@@ -2756,6 +2766,8 @@ module oakengates_tb;
     int waited;
     logic [31:0] data;
     int waits;
+    logic [1:0] status;
+    bit chains_inserted;
 
     power_on();
     load_table();
@@ -2816,22 +2828,34 @@ module oakengates_tb;
     if (dac_change_time.size() == 0 || dac_change_time.size() > 56)
       fail($sformatf("%0d DAC changes in 56 shift pulses", dac_change_time.size()));
     expect_equal("DAC changes off the scan_clk edges in shift", unmatched_changes(dac_change_time, scan_edge_time), 0);
-    check_shift_words();
 
     // a host read in shift, where the AHB outputs change only at scan_clk edges
     ahb_change_time.delete();
     scan_edge_time.delete();
     record_edges = 1'b1;
-    scan_read(ID, data, waits);
+    scan_read(ID, data, waits, status);
     scan_pulses(1);
     record_edges = 1'b0;
-    expect_equal("ID read in shift", data, id_value);
-    checks++;
-    if (ahb_change_time.size() == 0)
-      fail("no AHB output change in a read in shift");
     expect_equal("AHB output changes off the scan_clk edges in shift", unmatched_changes(ahb_change_time, scan_edge_time), 0);
-    $display("%t  in shift the DAC followed the stream for %0d pulses and an ID read took %0d scan_clk cycles",
-             $realtime, shift_words.size(), waits);
+
+    // Before scan insertion shift runs the functional logic, so the DAC follows
+    // the stream and the read completes. Once the chains are in, every DAC and
+    // AHB output register shifts chain data instead, so only the edges are checked.
+    find_scan_chains(chains_inserted);
+    if (chains_inserted) begin
+      $display("%t  in shift every scan chain carried scan_in to scan_out within 600 pulses", $realtime);
+    end else begin
+      check_shift_words();
+      checks++;
+      if (status != 2'b10)
+        fail($sformatf("read of 0x%04h in shift ends with hreadyout %b hresp %b", ID, status[1], status[0]));
+      expect_equal("ID read in shift", data, id_value);
+      checks++;
+      if (ahb_change_time.size() == 0)
+        fail("no AHB output change in a read in shift");
+      $display("%t  in shift the DAC followed the stream for %0d pulses and an ID read took %0d scan_clk cycles",
+               $realtime, shift_words.size(), waits);
+    end
     capture(1'b0, 1'b0);
     scan_pulses(4);
     capture(1'b1, 1'b0, 1'b1);
