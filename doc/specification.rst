@@ -604,8 +604,10 @@ gate below a leaf buffer, which left gated registers up to 2.9 ns behind the
 rest of their domain.
 
 Each clock controller is placed in the rows just under its PLL pin, so the PLL
-net is a few microns long. A script of our own (``flow/clock_trunks.tcl``) then
-builds one trunk for each of ``clk_dsp``, ``clk_smp`` and ``clk_fab``:
+net is a few microns long. The PLL pin drives one clkbuf_16 beside it, which
+feeds the controller's four flops and its output mux, so that no register hangs
+on the port net. A script of our own (``flow/clock_trunks.tcl``) then builds
+one trunk for each of ``clk_dsp``, ``clk_smp`` and ``clk_fab``:
 
 * a clkbuf_16 beside the controller's output mux, and repeaters at most 2 mm
   apart along an L-shaped route, first upright on met4 and then across on met3,
@@ -619,15 +621,37 @@ builds one trunk for each of ``clk_dsp``, ``clk_smp`` and ``clk_fab``:
   drives the gates directly. Every gate is an sdlclkp_4, so that a gated
   branch is one gate deeper than an ungated one and no more.
 
+A clock gate with more than 200 registers is cloned first. Its registers are
+halved across their wider spread until each part has at most 200, and each
+part gets its own gate on the same enable and test enable, placed at the part's
+centroid. The estimator's datapath gate (1,678 registers) becomes 16 gates of
+about 105, and each target's accumulator gate (315) becomes two.
+
 The trunk nets, from the controller's mux to the hub, carry a double-width,
 double-spacing rule on met3 and met4. The hub's branches to the taps do not,
 because with the rule they overflowed global routing where they cross the
 macros' pin rows. The tree builder then builds the leaf trees below the taps and below
-every gate (``clock_tree_synthesis -clk_nets``). Finally the script times every
-branch at the slow corner and puts clkbuf_16 pads ahead of each tap or gate
-whose median register is early, one pad for each 0.33 ns it lacks, in two
-rounds. The latest branch sets the domain's arrival, and that is the
-estimator's datapath gate with 1,678 registers behind it.
+every gate (``clock_tree_synthesis -clk_nets``). An SRAM clock pin that shares
+its leaf with registers then gets a clkbuf_8 of its own at the pin, because the
+pin's load on a shared leaf slowed the leaf's register edges past 150 ps at the
+typical corner. The new buffer takes its input from the leaf's net or from the
+net ahead of the leaf buffer, whichever puts the macro nearer the leaf's
+registers at the slow corner. Finally the script times every branch at the slow
+corner against the domain's latest branch median and puts clkbuf_16 pads ahead
+of each tap or gate whose median register is early, one pad for each 0.33 ns it
+lacks, rounded to the nearest pad, in two rounds. A lightly loaded clkbuf_16 is
+about 0.22 ns, but a chain of pads legalized around one spot comes out slower,
+and counting 0.22 ns a pad overshot the latest branch in the second round.
+
+In shift every register takes ``scan_clk``, which enters ``clk_dsp`` and
+``clk_smp`` at the controllers' scan muxes under the PLL pins and ``clk_fab``
+through the delay line of its clock select, so each domain's shift arrival
+differs by its ``scan_clk`` route. The shift hold stage
+(``flow/hold.tcl``) times every domain in shift at the slow corner and puts
+clkbuf_16 pads ahead of each domain's ``scan_clk`` entry until the centres of
+the domains' arrival spreads agree to within one pad (about 0.22 ns), in up to
+three rounds. The pads sit on the test path alone and change no functional
+clock.
 
 Skew is held to 0.6 ns in each domain and in shift, where every register is on
 ``scan_clk``. Our clock report (``flow/report_clocks.tcl``) measures the
@@ -647,4 +671,6 @@ datapath between records, each FIFO word and each host register word. The scan
 ports stand in the RTL with ``scan_out`` tied low until insertion.
 
 Before scan insertion, shift runs the functional logic on ``scan_clk`` with every
-clock gate open, so the DAC reads one FIFO word per ``scan_clk`` cycle.
+clock gate open, so the DAC reads one FIFO word per ``scan_clk`` cycle. After
+insertion the DAC and AHB output registers are on chains too, so in shift those
+ports carry chain data and still change only at rising ``scan_clk`` edges.

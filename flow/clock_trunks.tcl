@@ -5,6 +5,7 @@ set trunk_span 2000.0
 set tap_size 600.0
 set min_tap_sinks 24
 set gates_per_tap 8
+set gate_limit 200
 
 proc microns {value} { return [ord::dbu_to_microns $value] }
 
@@ -89,6 +90,71 @@ proc bin_sinks {iterms minimum} {
   return [dict values $large]
 }
 
+# Sinks split in halves across their wider spread until each part has at most limit.
+proc split_sinks {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set located {}
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    lappend located [list $iterm $x $y]
+  }
+  set xs [lmap entry $located {lindex $entry 1}]
+  set ys [lmap entry $located {lindex $entry 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set located [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $located]
+  set half [expr {[llength $located] / 2}]
+  set first [lmap entry [lrange $located 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $located $half end] {lindex $entry 0}]
+  return [concat [split_sinks $first $limit] [split_sinks $second $limit]]
+}
+
+# gate clones
+# A gate with more than gate_limit registers gets a clone for each further part of them, on
+# the same enable and test enable, so that no gated tree is deeper than a tap's. The
+# estimator's datapath gate alone had 1,678 registers and set every clk_dsp branch.
+proc clone_gate {clock_pin} {
+  global block gate_limit
+  set gate [$clock_pin getInst]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set clock_pins [list $clock_pin]
+  if {[llength $sinks] <= $gate_limit} {
+    return $clock_pins
+  }
+  set parts [split_sinks $sinks $gate_limit]
+  lassign [centroid [lindex $parts 0]] x y
+  place_near $gate $x $y
+  set index 1
+  foreach part [lrange $parts 1 end] {
+    set name "[$gate getName]_clone_$index"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {GATE SCE CLK} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block ${name}_clock]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lassign [centroid $part] x y
+    place_near $clone $x $y
+    lappend clock_pins [$clone findITerm CLK]
+    incr index
+  }
+  puts "[$gate getName]: [llength $sinks] registers on [llength $parts] gates"
+  return $clock_pins
+}
+
 # trunk of one clock
 # From the controller's output mux, repeaters run along a fixed L-shaped route, first upright
 # on met4 and then across on met3, to a hub at the median of the clock's registers. The hub
@@ -107,7 +173,7 @@ proc build_trunk {domain root_inst_name} {
       continue
     }
     if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gates $iterm
+      lappend gates {*}[clone_gate $iterm]
     } else {
       lappend ungated $iterm
     }
@@ -227,6 +293,19 @@ foreach {domain pin} {dsp clk_dsp smp clk_smp} {
       incr index
     }
   }
+
+  # port buffer
+  # The controller's own flops and its mode mux take the PLL clock through one buffer at the
+  # pin, so that no register hangs on the port net.
+  set port_net [[$block findBTerm $pin] getNet]
+  set loads [$port_net getITerms]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set buffered [add_buffer clock_port_$domain $port_net $pin_x [expr {$pin_y - 5}]]
+  foreach iterm $loads {
+    $iterm connect $buffered
+  }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -266,6 +345,61 @@ dict for {domain tree} $trees {
 clock_tree_synthesis -clk_nets [join $leaf_nets] -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_insertion_delay
+
+# SRAM clock pins
+# An SRAM clock pin that shares its leaf with registers gets a buffer of its own at the pin: the
+# pin's load and the wire along the macro edge gave that leaf's registers up to 0.7 ns of slew
+# at the typical corner. The buffer then takes its input from the leaf's net or from the net
+# ahead of the leaf buffer, whichever puts the macro nearer the median of the leaf's registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    if {[llength [[$iterm getNet] getITerms]] <= 2 || ![string match clkbuf_* [$leaf getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [microns [expr {[$box xMin] + [$box dx] / 2}]]
+    set y [microns [expr {[$box yMin] + [$box dy] / 2}]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins [$inst getName]/$pin] \
+      -location [list $x $y] -buffer_name clock_macro_$macro_buffers -net_name clock_macro_${macro_buffers}_clock
+    incr macro_buffers
+    set registers {}
+    foreach load [[[$leaf findITerm X] getNet] getITerms] {
+      if {![$load isOutputSignal] && ![string match *clkbuf* [[[$load getInst] getMaster] getName]]} {
+        lappend registers [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] arrival_max_rise]
+      }
+    }
+    if {![llength $registers]} {
+      continue
+    }
+    set reference [median $registers]
+    set leaf_in [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
+    set leaf_out [get_property [get_pins [$leaf getName]/X] arrival_max_rise]
+    set kept [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+    set moved [expr {$kept - ($leaf_out - $leaf_in)}]
+    set ahead [expr {abs($moved - $reference) < abs($kept - $reference)}]
+    puts [format "%s/%s: leaf registers at %.3f ns, macro %.3f ns on the leaf, %.3f ahead of it%s" [$inst getName] $pin \
+      $reference $kept $moved [expr {$ahead ? ", taken ahead" : ""}]]
+    if {$ahead} {
+      set input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+      $input disconnect
+      $input connect [[$leaf findITerm A] getNet]
+    }
+  }
+}
+puts "SRAM clock pins: $macro_buffers buffers"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
 
 # branch balancing
 # Every tap and every gated branch is timed from its trunk at the slow corner, and each branch
@@ -338,3 +472,48 @@ foreach round {1 2} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
 }
+
+# SRAM clock pins against their branch
+# The tree builder gives a macro pin far from its tap's registers a leaf of its own, a level
+# shallower than theirs, which left two record macros 0.6 ns early. Each macro pin that is early
+# against the median of its branch gets pads of its own.
+set macro_pad_delay 0.25
+set macro_pads 0
+estimate_parasitics -placement
+dict for {domain tree} $trees {
+  foreach branch [branches $tree] {
+    lassign $branch head net
+    set reference [median [sink_latencies $net]]
+    set nets [list $net]
+    while {[llength $nets]} {
+      set current [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *clkbuf* $master]} {
+          lappend nets [[$inst findITerm X] getNet]
+          continue
+        }
+        if {![string match sky130_sram_* $master]} {
+          continue
+        }
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set pads [expr {int(round(($reference - [get_property $pin arrival_max_rise]) / $macro_pad_delay))}]
+        set box [$iterm getBBox]
+        set location [list [microns [$box xMin]] [microns [$box yMin]]]
+        for {set pad 0} {$pad < $pads} {incr pad} {
+          insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin -location $location \
+            -buffer_name clock_macro_pad_$macro_pads -net_name clock_macro_pad_${macro_pads}_clock
+          incr macro_pads
+        }
+      }
+    }
+  }
+}
+puts "SRAM clock pins: $macro_pads pads against their branches"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement

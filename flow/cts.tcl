@@ -29,10 +29,11 @@ foreach inst $delay_cells {
   $inst setDoNotTouch 1
 }
 
-# The trees and their repair use the func constraints alone. With scan_en free, as in the flow's
-# own file, scan_clk reaches each domain through a different tree and hold repair slowed every
-# functional path between domains. They are read again now that the trees exist, because port
-# delays count from the mean arrival at the registers.
+# The trees and their repair use the func constraints alone; shift and capture get their hold
+# repair in stages of their own, each with its mode's constraints. With scan_en free, as in the
+# flow's own file, scan_clk reached each domain through a different tree and hold repair slowed
+# every functional path between domains. The constraints are read again now that the trees
+# exist, because port delays count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]

@@ -152,6 +152,19 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# Each sink's latency, for balancing by hand, when LATENCY_DUMP names a file.
+if {[info exists ::env(LATENCY_DUMP)] && $::env(LATENCY_DUMP) ne ""} {
+  set dump [open $::env(LATENCY_DUMP) w]
+  dict for {group clocks} $latencies {
+    dict for {clock pins} $clocks {
+      dict for {name latency} $pins {
+        puts $dump "$group\t$clock\t$name\t[format %.4f $latency]"
+      }
+    }
+  }
+  close $dump
+}
+
 # targets
 set skew_target 0.6
 set insertion_target 3.5
