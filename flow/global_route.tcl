@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/cts.odb
+read_db $::env(BUILD_DIR)/hold_capture.odb
 source flow/setup.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
@@ -45,7 +45,9 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
 
 # antennas
-repair_antennas -iterations 5 -ratio_margin 30
+# The diodes' incremental route can meet congestion that the full route had cleared (GRT-0232),
+# so it is allowed here and the detailed router settles it.
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas
 

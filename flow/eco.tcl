@@ -1,0 +1,127 @@
+set mode $::env(ECO_MODE)
+set start [dict get {func detail_route shift eco_func capture eco_shift} $mode]
+read_db $::env(BUILD_DIR)/$start.odb
+source flow/setup.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+
+# parasitics of the routed wires
+# The previous stage's nominal extraction serves both corners here; sign-off extracts each
+# corner afresh. Extraction in this session would drop the router's patches before the router
+# runs again, so it waits until the database is written.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/reports/$start.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+# connections and statuses before the repair
+proc connections {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+set nets_before [connections]
+set statuses [dict create]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# hold repair
+# Only the new buffers may move: every other cell is locked while they are legalized.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.2
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -repair_tns 100
+set added [expr {[llength [$block getInsts]] - [dict size $statuses]}]
+puts "eco $mode: $added cells added"
+
+if {$added > 0} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
+  check_placement -verbose
+
+  # new routes for every net whose pins changed, moved or changed size
+  set changed [dict create]
+  dict for {name pins} [connections] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  set rerouted 0
+  foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "eco $mode: $rerouted nets to route again"
+  global_route -end_incremental
+
+  set route_args [list -output_drc $::env(BUILD_DIR)/reports/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 1} {$round <= 2} {incr round} {
+    set violations [check_antennas]
+    puts "eco $mode antenna round $round: $violations nets over a ratio"
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas -iterations 5
+    detailed_route {*}$route_args
+  }
+} else {
+  global_route -end_incremental
+}
+check_antennas
+report_design_area
+
+global_connect
+write_db $::env(BUILD_DIR)/eco_$mode.odb
+
+# parasitics for the next stage
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/reports/eco_$mode.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/reports/eco_$mode.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
