@@ -42,7 +42,7 @@ YOSYS := yosys
 OPENROAD := openroad -no_init -exit
 LOG = $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place cts hold route gds ci early signoff selftest selftest-clocks clock-report check-clock-controller check-fourstate check-scan-shift selftest-simulation check-placed check-modes check-floorplan check-supplies image image-routed clean
+.PHONY: all synth floorplan place cts hold route eco gds ci early signoff selftest selftest-clocks clock-report check-clock-controller check-fourstate check-scan-shift selftest-simulation check-placed check-modes check-floorplan check-supplies image image-routed clean
 .DELETE_ON_ERROR:
 
 all: $(BUILD_DIR)/final.gds
@@ -53,6 +53,7 @@ place: $(BUILD_DIR)/detail_place.odb
 cts: $(BUILD_DIR)/cts.odb
 hold: $(BUILD_DIR)/hold_capture.odb
 route: $(BUILD_DIR)/detail_route.odb
+eco: $(BUILD_DIR)/eco_capture.odb
 gds: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/lib:
@@ -83,7 +84,10 @@ $(BUILD_DIR)/hold_shift.odb: $(BUILD_DIR)/cts.odb $(SDC_FILES)
 $(BUILD_DIR)/hold_capture.odb: $(BUILD_DIR)/hold_shift.odb $(SDC_FILES)
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/hold_capture.odb $(SDC_FILES)
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/detail_route.odb
+$(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/detail_route.odb $(SDC_FILES)
+$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/eco_func.odb $(SDC_FILES)
+$(BUILD_DIR)/eco_capture.odb: $(BUILD_DIR)/eco_shift.odb $(SDC_FILES)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco_capture.odb
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
 	klayout -zz -r flow/stream.py > $(LOG)/stream.log 2>&1 || (tail -20 $(LOG)/stream.log; exit 1)
@@ -91,6 +95,10 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
 # hold repair in each test mode, with that mode's constraints
 $(BUILD_DIR)/hold_%.odb: flow/hold.tcl flow/setup.tcl $(SRAM_FLOW_LIBS) $(SRAM_LEFS) | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	HOLD_MODE=$* $(OPENROAD) flow/hold.tcl > $(LOG)/hold_$*.log 2>&1 || (tail -20 $(LOG)/hold_$*.log; exit 1)
+
+# hold on the routed database in each mode, with that mode's constraints
+$(BUILD_DIR)/eco_%.odb: flow/eco.tcl flow/setup.tcl $(SRAM_FLOW_LIBS) $(SRAM_LEFS) | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	ECO_MODE=$* $(OPENROAD) flow/eco.tcl > $(LOG)/eco_$*.log 2>&1 || (tail -20 $(LOG)/eco_$*.log; exit 1)
 
 $(BUILD_DIR)/%.odb: flow/%.tcl flow/setup.tcl $(SRAM_FLOW_LIBS) $(SRAM_LEFS) | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(OPENROAD) flow/$*.tcl > $(LOG)/$*.log 2>&1 || (tail -20 $(LOG)/$*.log; exit 1)

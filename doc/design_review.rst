@@ -7,7 +7,8 @@ Each row gives the failing case, its severity, the fix now in the specification
 does less than the row needs, the last column says what is not covered yet.
 Rows R1 to R12 come from the first review of the plan. Rows S1 to S6 come from
 a second reading of the plan, and rows C1 onward from the review of the changed
-plan that answered them.
+plan that answered them. Rows T1 to T6 and V1 to V10 come from two reviews of
+the clock structure, each made after it changed.
 
 First review
 ------------
@@ -508,3 +509,122 @@ row, the length of hub-to-tap nets, which registers count as port registers,
 the clock-pin slew that the trunks are built to, the falling-edge arrival at
 the table macros, the common point of the clk_dsp paths for OCV, and how
 ``scan_en`` reaches the controllers ahead of the first capture pulse.
+
+Review of the changed clock structure
+-------------------------------------
+
+The clock section changed again: a port buffer at each PLL pin, clones of
+every clock gate with more than 200 registers, buffers at SRAM clock pins that
+share a leaf with registers, and pads on each domain's ``scan_clk`` entry in
+the shift hold stage. That section was reviewed with the requirements alone,
+working cases with stage delays from earlier runs (a clkbuf_16 stage 0.2 ns
+lightly loaded and 0.35 to 0.7 ns on a long net at the slow corner). Rows V1
+to V10 are its findings. Figures in the last column come from run C11 on the
+earlier netlist's placement, recorded in the run record clock-rebuild.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The insertion budget (0.8 ns controller, 1.4 ns trunk, 1.1 ns leaf)
+       leaves out the hub buffer, the tap or gate tap and the gate, so an
+       ungated register needs about 3.55 ns and a gated one 3.85 ns at the
+       lightest figures.
+     - critical
+     - Derive the budget stage by stage with the gated branch as the latest,
+       and take the gate tap out below the hub.
+     - the clock report. Not fixed: the budget is unchanged, and insertion
+       stays about 5.2 ns at ss (C11: 5.19 ns on clk_dsp, 5.12 ns on
+       clk_smp). The hub alone is reached at about 2.1 ns.
+   * - V2
+     - In capture the PLL clock passes the port buffer, the controller's gate
+       and two muxes, 1.1 to 1.6 ns against the 0.8 ns line.
+     - major
+     - One mux on the clock path, with the gate held open while
+       ``test_mode`` is low.
+     - the clock report in capture. Not changed: the controller is RTL, and
+       capture insertion is 0.6 ns above func at ss (C11: 5.77 against
+       5.19 ns on clk_dsp).
+   * - V3
+     - A single ``clk_smp`` hub at the median of its registers sends the DAC
+       side's clock west and back east, 3.55 to 3.9 ns before any pad.
+     - major
+     - A second hub for the east strip, fed from the first trunk buffer.
+     - the clock report. Not changed.
+   * - V4
+     - Stopping the shift pads when the domains' centres agree within one pad
+       leaves each domain's own spread plus up to 0.11 ns between centres, so
+       0.6 ns in shift needs domain spreads under about 0.49 ns.
+     - major
+     - Stop on the measured spread over all registers, trim with a finer
+       step, and hold each domain's functional spread to about 0.45 ns.
+     - the clock report in shift. Not fixed: the stage still stops on
+       centres, and clk_dsp alone spreads by 0.60 ns at ss (C11).
+   * - V5
+     - Counting a pad as 0.33 ns where a lightly loaded clkbuf_16 takes
+       0.22 ns leaves residuals of 0.3 to 0.4 ns on some branches.
+     - major
+     - Count pads by the measured delay and round to the nearest pad.
+     - Tried in C11 and reverted: with 0.22 ns a pad, the second round
+       overshot the latest branch (target 4.94 to 5.11 ns on clk_dsp) and
+       insertion rose from 5.19 to 5.40 ns with the same 0.60 ns skew. A
+       chain of pads legalized around one spot is slower than one pad.
+   * - V6
+     - ``clk_fab`` takes ``scan_clk`` through the same select in capture, so
+       the shift pads on its entry move its capture arrivals too.
+     - minor
+     - A shift-only leg for the delay and pads, or time the capture ports
+       again after the shift stage.
+     - the hold_capture stage, which runs after the shift pads and repairs
+       hold with the capture constraints. The port budgets count from the
+       registers' mean arrival, so they follow the pads.
+   * - V7
+     - A macro buffer on a leaf that drove only the macro gains nothing, and
+       taking a buffer's input from ahead of a tap-level leaf can put the
+       macro a whole leaf early.
+     - minor
+     - Buffer a macro pin only where its leaf also drives registers, and
+       check each macro against its tap's registers.
+     - The clock script buffers only shared leaves, picks the input nearer
+       the leaf registers' median, and pads any macro that is early against
+       its branch. In C11 clk_smp skew at ss fell from 0.79 to 0.28 ns.
+   * - V8
+     - The 21 gate clones are latches with no RTL counterpart, and the
+       gated registers' clock nets change.
+     - minor
+     - Name clones after the original with an index, and state how
+       equivalence treats them.
+     - sign-off's equiv and rtl checks, which prove clock gates as enables.
+       Clones are named after their gate with ``_clone_`` and an index.
+   * - V9
+     - The shift stage aligns domains that share no timed path in shift,
+       since chains stay in one domain.
+     - minor
+     - Describe it as a skew trim, and repair shift hold within domains.
+     - Not agreed as stated: sign-off's shift hold in F1 failed on
+       functional D pins of unscanned synchronizer stages between domains
+       (-0.878 ns at ss), which are timed in shift. The stage repairs hold at
+       both corners after the pads.
+   * - V10
+     - The controllers' four flops sit on the port buffer at about 0.2 ns,
+       and would spread each PLL domain by 3 ns if counted.
+     - minor
+     - Leave them out of the skew groups.
+     - the clock report, which lists them apart as controller flops.
+
+The review also asked what the section leaves unspecified: the pad rounding
+and the reference for "early", the centre of a spread, the controller's mux
+and gate cells, how long the tester holds ``scan_clk`` low around each
+``scan_en`` edge, the delay line's cells and sizing, which clock the AHB and
+scan ports are timed against in capture, how the enable net shared by the
+clones is buffered and its gating check, the SRAM models at ss and ff and the
+slew rule at their clock pins, the input transition at the clock pins, where
+hubs, taps and clones go when a centroid lands on a macro, the channel of a
+trunk's horizontal leg, the bin grid's origin, the pads a round may add, and
+what follows three shift rounds that do not converge.

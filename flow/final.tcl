@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/detail_route.odb
+read_db $::env(BUILD_DIR)/eco_capture.odb
 source flow/setup.tcl
 
 # fill
