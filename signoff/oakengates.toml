@@ -1,4 +1,4 @@
-include = "signoff/oakengates.limits.toml"
+include = ["signoff/oakengates.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 patience = 4
 
@@ -32,6 +32,13 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/oakengates/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+# SRAM address and mask pins
+[[timing.macro_pin]]
+name = ["u_record_store.u_record_b*.u_macro/addr0", "u_record_store.u_record_b*.u_macro/addr1",
+        "u_record_store.u_record_b*.u_macro/wmask0", "gen_table[*].u_sine_table.u_table_ram.u_macro/addr0",
+        "gen_table[*].u_sine_table.u_table_ram.u_macro/addr1", "gen_table[*].u_sine_table.u_table_ram.u_macro/wmask0"]
+reason = "the SRAM Liberty gives these pins a 0.04 ns transition limit, which no cell of the kit can drive over the macro's pin row, and its tables stop at 0.04 ns; the pins are held to the constraints' 1.5 ns limit, and paths through them are estimates from the typical-only view"
 
 # scan
 [[inserted]]
