@@ -346,6 +346,79 @@ clock_tree_synthesis -clk_nets [join $leaf_nets] -root_buf sky130_fd_sc_hd__clkb
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_insertion_delay
 
+# wide leaves
+# A gated tree with few registers can end in a leaf that spans more than 1 mm, such as the AHB
+# read data registers split between the pins and the host logic, whose edges then took 1.7 ns
+# after global routing. Such a leaf is replaced by one buffer for each part of its registers
+# within leaf_span, all fed from the net ahead of it.
+set leaf_span 400.0
+
+proc span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_wide {iterms limit} {
+  if {[llength $iterms] < 2 || [span $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set parts [split_sinks $iterms [expr {([llength $iterms] + 1) / 2}]]
+  return [concat [split_wide [lindex $parts 0] $limit] [split_wide [lindex $parts 1] $limit]]
+}
+
+set wide {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set leaf [[$net getFirstOutput] getInst]
+  if {![string match clkbuf_* [$leaf getName]]} {
+    continue
+  }
+  set loads {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {clkbuf|dlclkp|sky130_sram} [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+    lappend loads $iterm
+  }
+  if {$registers_only && [llength $loads] > 1 && [span $loads] > $leaf_span} {
+    lappend wide [list $leaf $loads]
+  }
+}
+set split_count 0
+foreach entry $wide {
+  lassign $entry leaf loads
+  set parent [[$leaf findITerm A] getNet]
+  set leaf_net [[$leaf findITerm X] getNet]
+  foreach part [split_wide $loads $leaf_span] {
+    lassign [centroid $part] x y
+    foreach iterm $part {
+      $iterm disconnect
+    }
+    set part_net [add_buffer clock_split_$split_count $parent $x $y]
+    foreach iterm $part {
+      $iterm connect $part_net
+    }
+    incr split_count
+  }
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $leaf_net
+}
+puts "wide leaves: [llength $wide] replaced by $split_count buffers"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 # SRAM clock pins
 # An SRAM clock pin that shares its leaf with registers gets a buffer of its own at the pin: the
 # pin's load and the wire along the macro edge gave that leaf's registers up to 0.7 ns of slew

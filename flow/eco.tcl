@@ -37,21 +37,37 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# hold repair
-# Only the new buffers may move: every other cell is locked while they are legalized.
+# repair
+# Only new and resized cells may move: every other cell is locked while they are legalized.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.5
 set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.2
 global_route -start_incremental
+if {$mode eq "func"} {
+  # slew and capacitance on the extracted wires, which the global-route estimate undercounts on
+  # the long port nets and SRAM outputs, then setup on them
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+}
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -repair_tns 100
-set added [expr {[llength [$block getInsts]] - [dict size $statuses]}]
-puts "eco $mode: $added cells added"
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "eco $mode: $added cells added, $resized resized"
 
-if {$added > 0} {
+if {$added + $resized > 0} {
   foreach inst [$block getInsts] {
-    if {[dict exists $statuses [$inst getName]]} {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
     }
   }
