@@ -38,6 +38,13 @@ export DESIGN BUILD_DIR THREADS RTL_FILES DIE_WIDTH LIB_SLOW LIB_FAST SRAM_LIBS 
 export TECH_LEF SC_LEF PLATFORM_DIR DONT_USE SYNTH_PERIOD_NS SDC_FUNC STREAM_GDS
 export TMPDIR := /tmp
 
+# ECO stages, always in this order, each on the one before; fill starts from the last one named.
+# The shift stage's route stopped with DRT-0206 on the clk_smp trunk in run E1, so the sign-off
+# build B1 used ECO_MODES=func.
+ECO_MODES ?= func shift capture
+ECO_LAST := eco_$(lastword $(ECO_MODES))
+export ECO_LAST
+
 YOSYS := yosys
 OPENROAD := openroad -no_init -exit
 LOG = $(BUILD_DIR)/logs
@@ -53,7 +60,7 @@ place: $(BUILD_DIR)/detail_place.odb
 cts: $(BUILD_DIR)/cts.odb
 hold: $(BUILD_DIR)/hold_capture.odb
 route: $(BUILD_DIR)/detail_route.odb
-eco: $(BUILD_DIR)/eco_capture.odb
+eco: $(BUILD_DIR)/$(ECO_LAST).odb
 gds: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/lib:
@@ -87,7 +94,7 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb
 $(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/detail_route.odb $(SDC_FILES)
 $(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/eco_func.odb $(SDC_FILES)
 $(BUILD_DIR)/eco_capture.odb: $(BUILD_DIR)/eco_shift.odb $(SDC_FILES)
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco_capture.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(ECO_LAST).odb
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
 	klayout -zz -r flow/stream.py > $(LOG)/stream.log 2>&1 || (tail -20 $(LOG)/stream.log; exit 1)

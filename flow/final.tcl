@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/eco_capture.odb
+read_db $::env(BUILD_DIR)/$::env(ECO_LAST).odb
 source flow/setup.tcl
 
 # fill
