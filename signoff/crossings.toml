@@ -113,9 +113,9 @@ reason = "held bank, pulse number and length, written by capture on the edge at 
 # underrun count, clk_smp to clk_dsp
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dac_output.underrun_gray", "u_dac_output.underrun_count[15]"]
+from = ["u_dac_output.underrun_gray"]
 to = ["u_ahb_slave.u_host_registers.u_underrun_sync.first_stage"]
-reason = "Gray code of the underrun count, each bit into its own two-flop synchronizer and decoded on clk_dsp; synthesis merged the top Gray bit with the equal top bit of the binary count, so that flop carries the count's name"
+reason = "Gray code of the underrun count, each bit into its own two-flop synchronizer and decoded on clk_dsp"
 
 # AHB request and response, clk_fab to clk_dsp and back
 [[crossing]]
