@@ -251,3 +251,123 @@ stage did not produce that figure.
      - 6 markers, all from the keep-out's blockage
      - 539,964 (sign-off's cell area)
      - first-route
+   * - C10
+     - as P4, first form of the clock script of 43febdd
+     - port buffers, gate clones, SRAM clock buffers; hold in shift and capture with shift pads
+     - -0.04
+     - -0.04
+     - +0.05 at ff in every mode
+     - -
+     - -
+     - 588,720
+     - clock-rebuild
+   * - G4
+     - as C10
+     - global routing; stopped in antenna repair (GRT-0232)
+     - -
+     - -
+     - -
+     - 0 (17.8% of resources)
+     - -
+     - -
+     - clock-rebuild
+   * - C11
+     - as P4, flow of a50214e
+     - C10 with SRAM buffers chosen by timing and pads on early macros
+     - +0.01
+     - 0
+     - +0.05 at ff
+     - -
+     - -
+     - 586,482
+     - clock-rebuild
+   * - E0
+     - as F1
+     - ECO in shift on F1's routed database
+     - -
+     - -
+     - -0.85 in shift before repair
+     - -
+     - 0 router violations after its route
+     - -
+     - clock-rebuild
+   * - S3
+     - 6f522e5, synthesis of b0e92d0
+     - synthesis with -keepdc, record store select qualified
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,682,863 with macros
+     - clock-rebuild-b1
+   * - C12
+     - as S3
+     - placement and clock stage of the new netlist, hold in shift and capture
+     - -0.03
+     - -0.04
+     - +0.05 at ff
+     - -
+     - -
+     - 591,595
+     - clock-rebuild-b1
+   * - G5
+     - as C12
+     - global routing
+     - -0.19
+     - -0.78
+     - -0.41 at ff (a 1.4 mm clock leaf)
+     - 0 (17.5% of resources)
+     - -
+     - 610,528
+     - clock-rebuild-b1
+   * - C13
+     - as S3, flow of a50214e
+     - C12 with wide clock leaves split
+     - -0.03
+     - -0.04
+     - +0.05 at ff
+     - -
+     - -
+     - 591,742
+     - clock-rebuild-b1
+   * - G6
+     - as C13
+     - global routing, setup and hold repaired, antennas repaired
+     - -0.49
+     - -2.09
+     - -0.02 at ff
+     - 0 (17.5% of resources)
+     - -
+     - 610,553
+     - clock-rebuild-b1
+   * - D2
+     - as C13
+     - detailed routing and three antenna rounds
+     - -
+     - -
+     - -
+     - 0 router violations
+     - 5 antenna nets left
+     - -
+     - clock-rebuild-b1
+   * - E1
+     - as C13
+     - ECO in func (written), in shift (route stopped, DRT-0206)
+     - +0.03, nominal extraction
+     - -
+     - +0.04 in func, -0.44 in shift before repair
+     - -
+     - -
+     - -
+     - clock-rebuild-b1
+   * - F3
+     - as C13, fill of E1's func stage
+     - GDS; sign-off cut off by a machine stop after 11 groups
+     - -0.514 in func at ss (sign-off)
+     - -
+     - -0.39 in shift at ss (sign-off)
+     - -
+     - not reached
+     - -
+     - clock-rebuild-b1
