@@ -483,7 +483,12 @@ run C9 and our clock report.
      - global and detailed routing of the trunk nets with their wide rule,
        and sign-off's routing and DRC checks. In C9 the clk_dsp segment runs
        at y = 812 um, just under the middle table macro's south edge at about
-       820 um, and no hub fell on a macro. No check holds trunks to channels.
+       820 um, and no hub fell on a macro. In build B1 the clk_smp trunk
+       crossed the east table macro and was left open. The clock script now
+       moves an across segment that would cross a macro to the nearest height
+       clear of every macro by 30 um, with the hub, and stops with an error
+       if an upright segment crosses one; in build B2 this moved the clk_dsp
+       segment from y = 850 to 774 um, under the middle table macro.
    * - T5
      - Pads go ahead of each FIFO word gate, so the 32 gates take their own
        chains, each below the hub where 5% OCV applies.

@@ -611,7 +611,12 @@ one trunk for each of ``clk_dsp``, ``clk_smp`` and ``clk_fab``:
 
 * a clkbuf_16 beside the controller's output mux, and repeaters at most 2 mm
   apart along an L-shaped route, first upright on met4 and then across on met3,
-  to a hub at the median position of the domain's registers;
+  to a hub at the median position of the domain's registers. Where the across
+  segment at that height would pass over a macro, it runs instead at the
+  nearest height that clears every macro by 30 um, and the hub moves with it,
+  because the macros obstruct met1 to met4 and the router cannot take the
+  trunk's wide wire over them. The upright segment must clear every macro too,
+  and may run in a channel between two;
 * at the hub, one clkbuf_16 for every two taps, each driving its taps in one
   direction;
 * a tap (clkbuf_16) at the centroid of each 600 x 600 um bin of ungated

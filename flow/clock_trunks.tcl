@@ -155,6 +155,71 @@ proc clone_gate {clock_pin} {
   return $clock_pins
 }
 
+# route of a trunk clear of the macros
+# The router cannot take a trunk's wide wire over a macro, whose obstructions cover met1 to
+# met4: in build B1 the clk_smp trunk's across segment ran over the east table macro, global
+# routing dropped its rule there and the net was left open. The across segment therefore runs
+# at the height nearest the registers' median that passes every macro by trunk_clearance, and
+# the hub sits at its end. The upright segment must not cross a macro either; it may run in a
+# channel between two, such as the one that holds the clk_fab controller.
+set trunk_clearance 30.0
+set crossing_margin 5.0
+
+proc macro_boxes {margin} {
+  global block
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[microns [$box xMin]] - $margin}] \
+        [expr {[microns [$box yMin]] - $margin}] \
+        [expr {[microns [$box xMax]] + $margin}] \
+        [expr {[microns [$box yMax]] + $margin}] [$inst getName]]
+    }
+  }
+  return $boxes
+}
+
+proc crossed {x0 y0 x1 y1} {
+  global crossing_margin
+  set names {}
+  foreach box [macro_boxes $crossing_margin] {
+    lassign $box left bottom right top name
+    if {min($x0, $x1) < $right && max($x0, $x1) > $left && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc clear_height {domain start_x start_y hub_x hub_y} {
+  global trunk_clearance
+  set best $hub_y
+  if {[llength [crossed $start_x $hub_y $hub_x $hub_y]] > 0} {
+    set best {}
+    set candidates {}
+    foreach box [macro_boxes $trunk_clearance] {
+      lappend candidates [lindex $box 1] [lindex $box 3]
+    }
+    foreach y [lsort -real $candidates] {
+      if {[llength [crossed $start_x $y $hub_x $y]] == 0 &&
+          ($best eq {} || abs($y - $hub_y) < abs($best - $hub_y))} {
+        set best $y
+      }
+    }
+    if {$best eq {}} {
+      error "$domain trunk: no height clear of the macros between x $start_x and $hub_x"
+    }
+    puts [format "%s trunk: across segment moved from y %.0f to %.0f, clear of %s" $domain $hub_y $best \
+      [crossed $start_x $hub_y $hub_x $hub_y]]
+  }
+  set blocking [crossed $start_x $start_y $start_x $best]
+  if {[llength $blocking] > 0} {
+    error "$domain trunk: upright segment at x $start_x crosses $blocking"
+  }
+  return $best
+}
+
 # trunk of one clock
 # From the controller's output mux, repeaters run along a fixed L-shaped route, first upright
 # on met4 and then across on met3, to a hub at the median of the clock's registers. The hub
@@ -197,6 +262,7 @@ proc build_trunk {domain root_inst_name} {
   set hub_x [median $xs]
   set hub_y [median $ys]
   lassign [iterm_location [$root findITerm X]] start_x start_y
+  set hub_y [clear_height $domain $start_x $start_y $hub_x $hub_y]
 
   foreach iterm [concat $gates $ungated] {
     $iterm disconnect

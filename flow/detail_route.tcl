@@ -14,7 +14,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$violations == 0} {
     break
   }
-  repair_antennas -iterations 5
+  repair_antennas -iterations 5 -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(BUILD_DIR)/reports/antenna.rpt
@@ -24,6 +24,5 @@ write_db $::env(BUILD_DIR)/detail_route.odb
 # parasitics for the ECO stages
 # Extraction drops the router's patches from the wires in memory, so it comes after the database
 # is written.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/reports/detail_route.spef
+source flow/extract.tcl
+extract_corners detail_route

@@ -10,12 +10,12 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
 # parasitics of the routed wires
-# The previous stage's nominal extraction serves both corners here; sign-off extracts each
-# corner afresh. Extraction in this session would drop the router's patches before the router
-# runs again, so it waits until the database is written.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/reports/$start.spef
-}
+# The previous stage's extraction at each corner's rules, as sign-off takes them (the kit's
+# maximum rules at the slow corner, its minimum rules at the fast one). Extraction in this
+# session would drop the router's patches before the router runs again, so it waits until the
+# database is written.
+source flow/extract.tcl
+read_corners $start
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
@@ -45,9 +45,10 @@ set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.2
 global_route -start_incremental
-if {$mode eq "func"} {
+if {$mode in {func capture}} {
   # slew and capacitance on the extracted wires, which the global-route estimate undercounts on
-  # the long port nets and SRAM outputs, then setup on them
+  # the long port nets and SRAM outputs, then setup on them. Capture repeats it, since its
+  # functional pulses time the SRAM read paths with the test-mode constraints.
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
 }
@@ -119,7 +120,7 @@ if {$added + $resized > 0} {
     if {$violations == 0} {
       break
     }
-    repair_antennas -iterations 5
+    repair_antennas -iterations 5 -allow_congestion
     detailed_route {*}$route_args
   }
 } else {
@@ -132,12 +133,8 @@ global_connect
 write_db $::env(BUILD_DIR)/eco_$mode.odb
 
 # parasitics for the next stage
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/reports/eco_$mode.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/reports/eco_$mode.spef
-}
+extract_corners eco_$mode
+read_corners eco_$mode
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
