@@ -2763,7 +2763,6 @@ module oakengates_tb;
 
   task automatic run_test_mode();
     int streams;
-    int waited;
     logic [31:0] data;
     int waits;
     logic [1:0] status;
@@ -2873,14 +2872,12 @@ module oakengates_tb;
 
     // The reset takes hold only after its two synchronizer stages and the
     // handshake's first state, so the DAC may present three more words first.
-    waited = 0;
-    while (dac_valid && waited < 5) begin
-      @(negedge clk_smp);
-      waited++;
-    end
+    // Shift leaves the handshake in any state, so dac_valid can fall and rise
+    // again within those cycles, and we only check it once they have passed.
+    wait_smp(4);
     checks++;
     if (dac_valid)
-      fail("DAC still valid five clk_smp cycles into the reset");
+      fail("DAC still valid four clk_smp cycles into the reset");
     stream_running = 1'b0;
     test_mode_monitor = 1'b0;
     #600;
