@@ -180,9 +180,11 @@ selftest-clocks: $(CLOCK_DB) $(SRAM_FLOW_LIBS)
 
 # the whole level from synthesis to GDS, the sign-off command and our own checks
 # Every step runs whatever an earlier one gave, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
 signoff: $(BUILD_DIR)/final.gds $(SRAM_FLOW_LIBS)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD_DIR)/signoff > $(LOG)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff > $(LOG)/signoff.log 2>&1 || status=1; \
 	tail -1 $(LOG)/signoff.log; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/chains.odb EXPECT_CHAINS=1 || { echo "check-floorplan failed"; status=1; }; \
 	for check in check-supplies check-modes; do \
