@@ -371,3 +371,63 @@ stage did not produce that figure.
      - not reached
      - -
      - clock-rebuild-b1
+   * - S4
+     - 6f522e5, a new machine
+     - synthesis to detailed placement; the same netlist as S3
+     - +0.05
+     - 0
+     - -
+     - -
+     - -
+     - 2,682,863 with macros
+     - build-b2
+   * - C14
+     - as S4, flow of 4416c68
+     - clock stage with trunks clear of the macros, hold in shift and capture
+     - -0.01
+     - -0.01
+     - +0.05 at ff
+     - -
+     - -
+     - 591,763
+     - build-b2
+   * - G7
+     - as C14
+     - global routing, setup and hold repaired, antennas repaired
+     - -0.34
+     - -1.98
+     - -0.07
+     - 0 (17.46% of resources)
+     - -
+     - 609,994
+     - build-b2
+   * - D3
+     - as C14
+     - detailed routing and three antenna rounds (second try)
+     - -
+     - -
+     - -
+     - 0 router violations
+     - 8 antenna nets left
+     - -
+     - build-b2
+   * - E2
+     - as C14, flow of c93fcc2
+     - ECO in func on the kit's corner extraction, every net routed again
+     - +0.12 (max RC)
+     - 0
+     - +0.04 (min RC)
+     - 0 router violations
+     - 8 antenna nets left
+     - 613,703
+     - build-b2
+   * - F4
+     - as C14, fill of E2
+     - GDS and the whole ``signoff run`` (SIGNOFF FAIL; DRC, LVS and IR pass)
+     - -0.263 in capture at ss (sign-off)
+     - -0.513 in capture
+     - -0.267 in shift at tt (sign-off)
+     - -
+     - clean (sign-off)
+     - 547,227 (sign-off's cell area)
+     - build-b2
