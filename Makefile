@@ -39,8 +39,7 @@ export TECH_LEF SC_LEF PLATFORM_DIR DONT_USE SYNTH_PERIOD_NS SDC_FUNC STREAM_GDS
 export TMPDIR := /tmp
 
 # ECO stages, always in this order, each on the one before; fill starts from the last one named.
-# The shift stage's route stopped with DRT-0206 on the clk_smp trunk in run E1, so the sign-off
-# build B1 used ECO_MODES=func.
+# Builds B1 and B2 filled the func stage alone (ECO_MODES=func).
 ECO_MODES ?= func shift capture
 ECO_LAST := eco_$(lastword $(ECO_MODES))
 export ECO_LAST

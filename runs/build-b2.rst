@@ -233,3 +233,12 @@ table of G7 above.
 
 The picture is F4's GDS, metals 1 to 4: met1 blue, met2 red, met3 green and
 met4 olive. The macros show their own metal.
+
+RTL freeze
+----------
+
+With F4 the RTL is frozen at commit ``6f522e5``: 46,510 cells after
+synthesis, 547,227 um2 of standard cells in the final layout (sign-off's cell
+area), 44.8% starting utilization, and the 3225 x 2015.62 um outline
+(6.50 mm2) that 45% gives. Later RTL changes need a reason from a report, a
+review finding or a failing test.
