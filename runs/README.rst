@@ -431,3 +431,33 @@ stage did not produce that figure.
      - clean (sign-off)
      - 547,227 (sign-off's cell area)
      - build-b2
+   * - E3
+     - as C14
+     - ECO in shift on E2, every net routed again
+     - -
+     - -
+     - +0.05 in shift (min RC)
+     - 0 router violations
+     - 5 antenna nets left
+     - 615,402
+     - build-b2
+   * - E4
+     - as C14
+     - ECO in capture on E3, every net routed again
+     - +0.03 in capture (max RC)
+     - 0
+     - +0.05
+     - 0 router violations
+     - 2 antenna nets left
+     - 615,937
+     - build-b2
+   * - F5
+     - as C14, fill of E4
+     - GDS and the whole ``signoff run``; slack met everywhere
+     - +0.031 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - -
+     - clean (sign-off)
+     - 549,462 (sign-off's cell area)
+     - build-b2

@@ -1,5 +1,5 @@
-Build B2: runs S4, C14, G7, D3, E2 and F4
-=========================================
+Build B2: runs S4, C14, G7, D3, E2 to E4, F4 and F5
+===================================================
 
 B2 builds the RTL of commit ``6f522e5`` from an empty build folder on a new
 machine, with the flow of commit ``4416c68`` and the bench of ``92bef21``. It
@@ -234,11 +234,97 @@ table of G7 above.
 The picture is F4's GDS, metals 1 to 4: met1 blue, met2 red, met3 green and
 met4 olive. The macros show their own metal.
 
+ECO in shift and capture (E3, E4)
+----------------------------------
+
+After F4, ``make signoff`` ran again with all three ECO stages (the default
+``ECO_MODES``), each routing every signal net again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Before (max RC at ss, min RC at ff)
+     - Changes
+     - After
+   * - shift (E3)
+     - hold -0.18 ns (TNS -3.98 ns)
+     - 116 hold buffers; antenna rounds 28 and 6 nets, 5 left
+     - hold +0.05 ns
+   * - capture (E4)
+     - setup -0.29 ns, 3 endpoints; hold +0.05 ns
+     - 43 slew and 17 capacitance violations repaired, 6 cells added and 19
+       resized; antenna rounds 14 and 7 nets, 2 left
+     - setup +0.03 ns, hold +0.05 ns
+
+Each stage took about 18 minutes at 12 threads, and each route ended with no
+router violation.
+
+Sign-off (F5)
+-------------
+
+F5 is the second ``make signoff`` at commit ``c9b648a`` (flow as ``c93fcc2``),
+on the GDS filled from E4:
+
+.. code-block:: text
+
+   SIGNOFF FAIL oakengates (not signed off): 23 passed; failed: slack; open: antenna, clocks, electrical, sdc, constrained; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup and hold now pass in every mode at every corner (worst setup +0.031 ns,
+worst hold +0.051 ns), and slack failed only because its two pending rows
+named misses that no longer occur:
+
+.. code-block:: text
+
+   fail pending/hold/shift/*: nothing fails under the pending row oakengates:slack:hold/shift/*: remove the row
+   fail pending/setup/capture/ss_100C_1v60: nothing fails under the pending row oakengates:slack:setup/capture/ss_100C_1v60: remove the row
+
+Those rows were removed after the run, and
+``signoff run --only slack,clocks,electrical,antenna`` on the same database
+then ended ``SIGNOFF PARTIAL`` with slack passing (66 of 66 items) and the
+other three open on their pending rows. gatesim, rtl, DRC, LVS, routing,
+parasitics, crossings, IR drop (0.41%) and power (119.2 mW) pass. What stays
+open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - F4
+     - F5
+   * - clk_fab port skew, func, ss
+     - 0.887 ns
+     - 0.875 ns
+   * - clock pin slew at tt
+     - 1,119 ps, 22 pins
+     - 1,103 ps, 22 pins
+   * - slew at ss
+     - 278 pins, 3.31 ns
+     - 280 pins, 3.61 ns
+   * - capacitance at ss
+     - 13 pins
+     - 12 pins, record macro ``dout1`` up to 99 fF
+   * - antenna
+     - 8 nets
+     - 2 nets (a met4 wire into a table macro's ``din0[30]``, ratio 21,085
+       against 17,936, and a met3 wire into a scan input, 1,009 against 400)
+
+The sdc and constrained items are the two limit rows as before. Our own
+checks in the same run: the floorplan, supply and mode checks passed, the scan
+shift simulation passed on F5's netlist (16 chains, 7,216 scan flops, 546
+shift clocks), the four-state and clock controller checks passed, every
+self-test failed on its broken input, and the clock report on G7 failed on
+skew and insertion as in G7's table.
+
+.. image:: routed-f5.png
+   :width: 640
+
+The picture is F5's GDS, in the colours of F4's.
+
 RTL freeze
 ----------
 
-With F4 the RTL is frozen at commit ``6f522e5``: 46,510 cells after
-synthesis, 547,227 um2 of standard cells in the final layout (sign-off's cell
-area), 44.8% starting utilization, and the 3225 x 2015.62 um outline
+With F4 and F5 the RTL is frozen at commit ``6f522e5``: 46,510 cells after
+synthesis, 549,462 um2 of standard cells in F5's layout (sign-off's cell area), 44.8% starting utilization, and the 3225 x 2015.62 um outline
 (6.50 mm2) that 45% gives. Later RTL changes need a reason from a report, a
 review finding or a failing test.
