@@ -39,7 +39,7 @@ export TECH_LEF SC_LEF PLATFORM_DIR DONT_USE SYNTH_PERIOD_NS SDC_FUNC STREAM_GDS
 export TMPDIR := /tmp
 
 # ECO stages, always in this order, each on the one before; fill starts from the last one named.
-# Builds B1 and B2 filled the func stage alone (ECO_MODES=func).
+# Build B1 and B2's first sign-off run filled the func stage alone (ECO_MODES=func).
 ECO_MODES ?= func shift capture
 ECO_LAST := eco_$(lastword $(ECO_MODES))
 export ECO_LAST
