@@ -161,10 +161,17 @@ selftest: $(BUILD_DIR)/chains.odb $(SRAM_FLOW_LIBS)
 CLOCK_DB ?= $(BUILD_DIR)/cts.odb
 CORNERS := slow fast
 CLOCK_PARASITICS ?= placement
+# CLOCK_SPEF_DIR names a folder of extracted parasitics, one SPEF for each corner as sign-off's
+# parasitics step writes them; the report then reads those in place of an estimate.
+CLOCK_SPEF_DIR ?=
+SPEF_NAME_slow := ss_100C_1v60.spef
+SPEF_NAME_fast := ff_n40C_1v95.spef
 clock-report: $(SRAM_FLOW_LIBS) | $(BUILD_DIR)/reports
 	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
 	  report=$(BUILD_DIR)/reports/clocks_$${mode}_$${corner}.txt; \
-	  CHECK_DB=$(CLOCK_DB) MODE=$$mode CORNER=$$corner PARASITICS=$(CLOCK_PARASITICS) \
+	  spef=""; if [ -n "$(CLOCK_SPEF_DIR)" ]; then \
+	    if [ $$corner = slow ]; then spef=$(CLOCK_SPEF_DIR)/$(SPEF_NAME_slow); else spef=$(CLOCK_SPEF_DIR)/$(SPEF_NAME_fast); fi; fi; \
+	  CHECK_DB=$(CLOCK_DB) MODE=$$mode CORNER=$$corner PARASITICS=$(CLOCK_PARASITICS) SPEF=$$spef \
 	    $(OPENROAD) flow/report_clocks.tcl > $$report 2>&1 || status=1; \
 	  grep -E '^(FAIL|PASS) +[a-z_]+ (skew|insertion)|^clock report' $$report || { echo "no result in $$report"; status=1; }; \
 	done; done; exit $$status
@@ -189,7 +196,7 @@ signoff: $(BUILD_DIR)/final.gds $(SRAM_FLOW_LIBS)
 	for check in check-supplies check-modes; do \
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD_DIR)/final.odb || { echo "$$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD_DIR)/global_route.odb CLOCK_PARASITICS=global_routing || { echo "clock-report failed"; status=1; }; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF_DIR=$(BUILD_DIR)/signoff/parasitics || { echo "clock-report failed"; status=1; }; \
 	for check in check-scan-shift check-fourstate check-clock-controller selftest selftest-clocks selftest-simulation; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \

@@ -458,7 +458,16 @@ foreach net [$block getNets] {
     }
     lappend loads $iterm
   }
-  if {$registers_only && [llength $loads] > 1 && [span $loads] > $leaf_span} {
+  if {!$registers_only || [llength $loads] == 0} {
+    continue
+  }
+  # A leaf is also replaced when its buffer stands far from its registers: the tree builder
+  # placed the AHB response gate's level-2 buffer 760 um from its eleven read data registers
+  # (build B2), and their clock took 0.83 ns of wire and a 1.6 ns slew at ss.
+  lassign [centroid $loads] load_x load_y
+  lassign [iterm_location [$leaf findITerm X]] leaf_x leaf_y
+  set offset [expr {abs($leaf_x - $load_x) + abs($leaf_y - $load_y)}]
+  if {([llength $loads] > 1 && [span $loads] > $leaf_span) || $offset > $leaf_span / 2} {
     lappend wide [list $leaf $loads]
   }
 }
@@ -656,3 +665,101 @@ dict for {domain tree} $trees {
 puts "SRAM clock pins: $macro_pads pads against their branches"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# leaf balancing
+# Branch pads balance each branch's median register, so the leaves inside a branch still spread:
+# build B2 had clk_dsp registers from 4.22 to 5.05 ns at ss after sign-off extraction, with the
+# middle nine tenths within 0.49 ns. Each leaf (a buffer or gate whose loads are all registers or
+# macro pins) whose median register is earlier than its domain's latest leaf median by at least
+# three quarters of a pad gets small pads ahead of its driver. The target is set in the first
+# round and kept, and the count is rounded down a quarter pad, so that a leaf approaches the
+# target from below; three rounds settle what legalization changes. A clkbuf_2 pad measured
+# 0.16 to 0.49 ns at ss on build B2's tree, 0.26 ns at the median; counting 0.2 ns a pad
+# overshot, and a target taken again each round crept up 0.1 ns a round.
+set leaf_pad_cell sky130_fd_sc_hd__clkbuf_2
+set leaf_pad_delay 0.26
+
+proc leaf_nets {tree} {
+  set leaves {}
+  set nets [concat [dict get $tree taps] [dict get $tree gated]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    set registers 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match *diode* $master]} {
+        continue
+      } elseif {[string match *clkbuf* $master]} {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+        incr buffers
+      } elseif {[string match *dlclkp* $master]} {
+        incr buffers
+      } else {
+        incr registers
+      }
+    }
+    if {$registers && !$buffers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc leaf_latencies {net} {
+  set latencies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend latencies [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  }
+  return $latencies
+}
+
+set leaf_pads 0
+set leaf_targets [dict create]
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set added 0
+  dict for {domain tree} $trees {
+    set medians {}
+    foreach net [leaf_nets $tree] {
+      lappend medians [list $net [median [leaf_latencies $net]]]
+    }
+    set values [lmap entry $medians {lindex $entry 1}]
+    if {$round == 1} {
+      dict set leaf_targets $domain [tcl::mathfunc::max {*}$values]
+    }
+    set target [dict get $leaf_targets $domain]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    foreach entry $medians {
+      lassign $entry net latency
+      set pads [expr {int(floor(($target - $latency) / $leaf_pad_delay + 0.25))}]
+      if {$pads < 1} {
+        continue
+      }
+      set driver [$net getFirstDriverInst]
+      set input [$driver findITerm [expr {[string match *dlclkp* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+      lassign [iterm_location $input] x y
+      for {set pad 0} {$pad < $pads} {incr pad} {
+        insert_buffer -buffer_cell $leaf_pad_cell -load_pins [get_pins "[$driver getName]/[[$input getMTerm] getName]"] \
+          -location [list $x $y] -buffer_name clock_leaf_pad_$leaf_pads -net_name clock_leaf_pad_${leaf_pads}_clock
+        incr leaf_pads
+        incr added
+      }
+    }
+    puts [format "%s leaf round %d: %d leaves, medians from %.3f to %.3f ns, target %.3f ns, %d pads so far" \
+      $domain $round [llength $medians] $earliest $latest $target $leaf_pads]
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  if {!$added} {
+    break
+  }
+}

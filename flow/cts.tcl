@@ -42,7 +42,7 @@ report_clock_skew
 report_clock_latency
 
 # repair after the tree
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_free func -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -repair_tns 100
 detailed_placement

@@ -49,7 +49,7 @@ if {$mode in {func capture}} {
   # slew and capacitance on the extracted wires, which the global-route estimate undercounts on
   # the long port nets and SRAM outputs, then setup on them. Capture repeats it, since its
   # functional pulses time the SRAM read paths with the test-mode constraints.
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design_free $mode -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
 }
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -repair_tns 100

@@ -33,7 +33,7 @@ global_route -congestion_iterations 50 -verbose \
 # repaired placement is routed again from scratch.
 estimate_parasitics -global_routing
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_free func -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.02 -repair_tns 100
 detailed_placement
