@@ -45,6 +45,13 @@ set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.2
 global_route -start_incremental
+# clock balance on the extracted wires: leaves in func, the domains' scan_clk entries in shift
+source flow/clock_balance.tcl
+if {$mode eq "func"} {
+  balance_clocks
+} elseif {$mode eq "shift"} {
+  balance_shift
+}
 if {$mode in {func capture}} {
   # slew and capacitance on the extracted wires, which the global-route estimate undercounts on
   # the long port nets and SRAM outputs, then setup on them. Capture repeats it, since its
