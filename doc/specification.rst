@@ -648,6 +648,26 @@ lacks, rounded to the nearest pad, in two rounds. A lightly loaded clkbuf_16 is
 about 0.22 ns, but a chain of pads legalized around one spot comes out slower,
 and counting 0.22 ns a pad overshot the latest branch in the second round.
 
+Before the pads, any leaf whose buffer stands more than 200 um from its
+registers' centroid, or whose registers spread over more than 400 um, is
+replaced by one clkbuf_16 at the centroid of each part of its registers within
+400 um, fed from the net ahead of it; the tree builder's own buffer positions
+follow its topology, not the registers. After the branch pads, every leaf (a
+buffer or gate whose loads are all registers or macro clock pins) is timed at
+the slow corner, and each leaf whose median register is early against the
+domain's latest leaf median (fixed in the first round) gets clkbuf_2 pads ahead
+of its driver, about 0.26 ns each, the count rounded down a quarter pad, in up
+to three rounds, so that the leaves approach the target from below.
+
+Pads counted on placement estimates miss the hub branches' detours on met3 and
+met4, so the func ECO stage (``flow/clock_balance.tcl``) balances again on the
+routed database, with the previous stage's extraction at the kit's maximum
+rules: a chain of branch pads whose leaves' middle is later than the domain's
+middle leaf loses pads, a late leaf loses its own leaf pads, and every early
+leaf gets clkbuf_2 pads against the domain's latest leaf, as at the clock
+stage. The shift ECO stage aligns the domains' ``scan_clk`` spreads again in
+the same way as the shift hold stage below, on the extracted wires.
+
 In shift every register takes ``scan_clk``, which enters ``clk_dsp`` and
 ``clk_smp`` at the controllers' scan muxes under the PLL pins and ``clk_fab``
 through the delay line of its clock select, so each domain's shift arrival
