@@ -39,8 +39,9 @@ export TECH_LEF SC_LEF PLATFORM_DIR DONT_USE SYNTH_PERIOD_NS SDC_FUNC STREAM_GDS
 export TMPDIR := /tmp
 
 # ECO stages, always in this order, each on the one before; fill starts from the last one named.
-# Build B1 and B2's first sign-off run filled the func stage alone (ECO_MODES=func).
-ECO_MODES ?= func shift capture
+# Build B1 and B2's first sign-off run filled the func stage alone (ECO_MODES=func), and B2's
+# second the capture stage. setup repairs func again after the clock balance of the func stage.
+ECO_MODES ?= func shift capture setup
 ECO_LAST := eco_$(lastword $(ECO_MODES))
 export ECO_LAST
 
@@ -93,6 +94,7 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb
 $(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/detail_route.odb $(SDC_FILES)
 $(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/eco_func.odb $(SDC_FILES)
 $(BUILD_DIR)/eco_capture.odb: $(BUILD_DIR)/eco_shift.odb $(SDC_FILES)
+$(BUILD_DIR)/eco_setup.odb: $(BUILD_DIR)/eco_capture.odb $(SDC_FILES)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(ECO_LAST).odb
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py

@@ -1,5 +1,10 @@
-set mode $::env(ECO_MODE)
-set start [dict get {func detail_route shift eco_func capture eco_shift} $mode]
+# ECO stages, each on the one before: func, shift, capture, and setup, which repairs func again
+# with the func constraints. The func stage's clock balance moves clock edges after its own
+# extraction, and in build B3 func ended at -0.46 ns of setup on the combiner's pulse count,
+# which neither test-mode stage times.
+set stage $::env(ECO_MODE)
+set start [dict get {func detail_route shift eco_func capture eco_shift setup eco_capture} $stage]
+set mode [dict get {func func shift shift capture capture setup func} $stage]
 read_db $::env(BUILD_DIR)/$start.odb
 source flow/setup.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -47,9 +52,9 @@ set_global_routing_layer_adjustment met4 0.2
 global_route -start_incremental
 # clock balance on the extracted wires: leaves in func, the domains' scan_clk entries in shift
 source flow/clock_balance.tcl
-if {$mode eq "func"} {
+if {$stage eq "func"} {
   balance_clocks
-} elseif {$mode eq "shift"} {
+} elseif {$stage eq "shift"} {
   balance_shift
 }
 if {$mode in {func capture}} {
@@ -70,7 +75,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "eco $mode: $added cells added, $resized resized"
+puts "eco $stage: $added cells added, $resized resized"
 
 if {$added + $resized > 0} {
   # New and resized cells keep one site from their neighbours, so that no locked cell's pins
@@ -83,7 +88,7 @@ if {$added + $resized > 0} {
     }
   }
   if {"" in $moved || "NULL" in $moved} {
-    error "eco $mode: a new or resized cell is not in the timing graph"
+    error "eco $stage: a new or resized cell is not in the timing graph"
   }
   set_placement_padding -instances $moved -left 1 -right 1
   foreach inst [$block getInsts] {
@@ -104,7 +109,7 @@ if {$added + $resized > 0} {
   # the cells and goes on. With the tie cells unlocked instead, the router stopped on a flop's
   # reset pin with no access point (DRT-1231).
   if {[catch {check_placement -verbose} message]} {
-    puts "eco $mode: placement check failed ($message), see the cells above"
+    puts "eco $stage: placement check failed ($message), see the cells above"
   }
 
   # new routes for every net whose pins changed, moved or changed size
@@ -143,14 +148,14 @@ if {$added + $resized > 0} {
     }
     incr rerouted
   }
-  puts "eco $mode: $rerouted nets to route again"
+  puts "eco $stage: $rerouted nets to route again"
   global_route -end_incremental
 
-  set route_args [list -output_drc $::env(BUILD_DIR)/reports/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1]
+  set route_args [list -output_drc $::env(BUILD_DIR)/reports/eco_${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
   for {set round 1} {$round <= 2} {incr round} {
     set violations [check_antennas]
-    puts "eco $mode antenna round $round: $violations nets over a ratio"
+    puts "eco $stage antenna round $round: $violations nets over a ratio"
     if {$violations == 0} {
       break
     }
@@ -164,11 +169,11 @@ check_antennas
 report_design_area
 
 global_connect
-write_db $::env(BUILD_DIR)/eco_$mode.odb
+write_db $::env(BUILD_DIR)/eco_$stage.odb
 
 # parasitics for the next stage
-extract_corners eco_$mode
-read_corners eco_$mode
+extract_corners eco_$stage
+read_corners eco_$stage
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
