@@ -123,9 +123,12 @@ First review
      - A delay line on the ``scan_clk`` input of the ``clk_fab`` select, and a
        0.6 ns target over every ``scan_clk`` register in shift.
      - the clock report in shift over every ``scan_clk`` register at both
-       corners. Not met yet: run C9 has 1.68 ns at the slow corner and
-       0.55 ns at the fast corner, and the delay line still has its two
-       stages (row T2).
+       corners. Not met yet: run C9 had 1.68 ns at the slow corner and
+       0.55 ns at the fast corner; run F6 (build B3, on sign-off's
+       extraction) has 1.040 ns at the slow corner, set by clk_fab's early
+       ``hrdata`` leaves, and 0.385 ns at the fast corner. The delay line
+       still has its two stages, and pads on each domain's ``scan_clk``
+       entry align the domains (row T2).
    * - R11
      - The size ceiling is twice the planned size, so a netlist of up to
        114,000 cells would pass the size check.
@@ -447,7 +450,9 @@ run C9 and our clock report.
        insertion budget.
      - the clock report in every mode at both corners. Not fixed: C9 has
        5.20 ns on clk_dsp and 4.62 ns on clk_smp at the slow corner, 2.05 and
-       1.90 ns at the fast corner. Gate cloning is not done.
+       1.90 ns at the fast corner. Gate cloning is done since; run F6 has
+       5.10 ns on clk_dsp and 5.37 ns on clk_smp at the slow corner, 1.90
+       and 2.00 ns at the fast corner, with the leaf pads of build B3.
    * - T2
      - In shift ``scan_clk`` runs 3 to 4 mm from the south edge to the
        controllers' scan muxes under the PLL pins, while ``clk_fab`` registers
@@ -458,9 +463,10 @@ run C9 and our clock report.
        shift clock taken from there, and the delay line sized from placed
        skew.
      - the clock report in shift over every ``scan_clk`` register. Not fixed:
-       C9 has 1.68 ns at the slow corner and 0.55 ns at the fast corner. The
-       tree builder buffers ``scan_clk`` as one net, and the delay line still
-       has its two stages.
+       C9 has 1.68 ns at the slow corner and 0.55 ns at the fast corner, and
+       F6 1.040 and 0.385 ns, after the shift ECO stage aligned the domains
+       again on extracted wires. The tree builder buffers ``scan_clk`` as one
+       net, and the delay line still has its two stages.
    * - T3
      - One pad for each 0.33 ns lacking leaves up to 0.16 ns in a branch, and
        a clkbuf_16 pad takes 0.35 to 0.6 ns, so a rounded count can overshoot.
@@ -473,7 +479,14 @@ run C9 and our clock report.
      - the clock report at both corners, and sign-off's port-register check.
        C9 holds 0.53 ns on clk_dsp and 0.18 ns on clk_fab at the slow corner,
        but 0.63 ns on clk_smp, between two record macros on different taps.
-       The pad rule is unchanged.
+       The branch pad rule is unchanged. Build B3 added leaf pads (clkbuf_2,
+       counts rounded down against a fixed target) at the clock stage and
+       again in the func ECO stage on extracted wires, which may also take
+       pads off late branches and leaves; F6 has clk_dsp 0.717 ns, clk_smp
+       0.184 ns and clk_fab 1.040 ns at the slow corner. The ECO stages
+       route the clock nets again after the balance, which moved clk_fab's
+       ``hrdata`` leaves 0.9 ns early; the fast corner is not balanced on
+       its own.
    * - T4
      - The trunk's across segment on met3 runs at the hub's height, near the
        middle table macro, and a hub at a domain's median can fall on a macro.

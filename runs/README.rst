@@ -461,3 +461,93 @@ stage did not produce that figure.
      - clean (sign-off)
      - 549,462 (sign-off's cell area)
      - build-b2
+   * - R1
+     - as S4, flow of b25ac1c
+     - placement repair with the port buffers at their pins
+     - +0.10
+     - 0
+     - -
+     - -
+     - -
+     - 558,313
+     - build-b3
+   * - C15
+     - as R1
+     - clock stage with far leaves replaced and leaf pads, hold in shift and capture
+     - -0.09
+     - -0.18
+     - +0.05
+     - -
+     - -
+     - 597,525
+     - build-b3
+   * - G8
+     - as C15
+     - global routing, setup and hold repaired, antennas repaired
+     - -0.88
+     - -7.69
+     - -0.38
+     - 0 (17.54% of resources)
+     - -
+     - 617,346
+     - build-b3
+   * - D4
+     - as C15
+     - detailed routing and three antenna rounds
+     - -
+     - -
+     - -
+     - 0 router violations
+     - 9 antenna nets left
+     - -
+     - build-b3
+   * - E5
+     - as C15, flow of f256cbf
+     - ECO in func with the clock balance on D4's extraction
+     - -0.46 (max RC)
+     - -0.98
+     - -0.18 (min RC)
+     - 0 router violations
+     - 0 antenna nets
+     - 622,038
+     - build-b3
+   * - E6
+     - as C15, flow of ed4f2c1
+     - ECO in shift with the scan_clk entries aligned
+     - +4.81 in shift
+     - 0
+     - +0.05 in shift
+     - 0 router violations
+     - 1 antenna net
+     - 622,671
+     - build-b3
+   * - E7
+     - as C15
+     - ECO in capture
+     - +0.01 in capture
+     - 0
+     - +0.05
+     - 0 router violations
+     - 0 antenna nets
+     - 623,004
+     - build-b3
+   * - E8
+     - as C15
+     - ECO setup: func repaired again
+     - +0.11
+     - 0
+     - +0.04
+     - 0 router violations
+     - 1 antenna net
+     - 623,151
+     - build-b3
+   * - F6
+     - as C15, fill of E8
+     - GDS and the whole ``signoff run``; slack met everywhere
+     - +0.038 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - -
+     - clean (sign-off)
+     - 556,675 (sign-off's cell area)
+     - build-b3

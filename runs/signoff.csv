@@ -2,16 +2,16 @@ name,figure,value
 oakengates,bench_dac_msps,60.004
 oakengates,bench_dac_underruns,0
 oakengates,bench_parameter_margin_cycles,43
-oakengates,cell_area_um2,549462
+oakengates,cell_area_um2,556675
 oakengates,core_area_um2,6.38964e+06
 oakengates,die_area_um2,6.50039e+06
-oakengates,excepted_endpoints,9636
+oakengates,excepted_endpoints,9662
 oakengates,exceptions,22
-oakengates,hold_slack_ns,0.050739
+oakengates,hold_slack_ns,0.044022
 oakengates,max_delays_ns,10
 oakengates,period_ns,12.121
-oakengates,power_mw,119.185
-oakengates,setup_slack_ns,0.031097
+oakengates,power_mw,121.588
+oakengates,setup_slack_ns,0.0379
 oakengates,synth_cells,46501
-oakengates,timed_endpoints,49708
-oakengates,wire_length_um,2.87426e+06
+oakengates,timed_endpoints,49721
+oakengates,wire_length_um,2.91254e+06
