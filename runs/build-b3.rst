@@ -229,7 +229,9 @@ GDS, at commit ``ed4f2c1``:
 
 clocks fails only on the pending row for clock-pin slew, which no longer
 fails ("nothing fails under the pending row oakengates:clocks:slew/*: remove
-the row"); the row is removed. Against F5:
+the row"); the row is removed. ``signoff run --only clocks`` on the same
+database afterwards ended ``OPEN`` with 20 of 21 items passed, the clk_fab
+port skew alone open. Against F5:
 
 .. list-table::
    :header-rows: 1
