@@ -581,7 +581,8 @@ bank's write bus runs east from the ADC registers at the west edge. The table
 macros stand in a column east of the record array, with the face registers of
 their two targets on their port sides and the synthesizers beside them. The
 combiner, FIFO and DAC interface sit in the east strip below the keep-out, the
-AHB slave in the south-east corner by its pins, and the clock controllers under
+AHB slave in the south-east corner by its pins, which stand on the south edge
+east of the table column, and the clock controllers under
 the keep-out by the clock pins. Macros have at least 50 um of channel to each
 other.
 

@@ -242,7 +242,11 @@ result [expr {[llength $spacing_faults] ? "FAIL" : "PASS"}] "macro channels of 5
 set west [expr {$die_width / 2}]
 check_pins "ADC pins west, central channel" {adc_*} west $channel_low $channel_high
 check_pins "DAC pins east, below keep-out" {dac_*} east 0 $ky1
-check_pins "AHB pins south, east half" {h*} south $west $die_width
+set table_east $west
+foreach inst $tables {
+  set table_east [expr {max($table_east, [[$inst getBBox] xMax])}]
+}
+check_pins "AHB pins south, east of the table column" {h*} south $table_east $die_width
 check_pins "fabric clock and resets south" {clk_fab rst_*} south 0 $die_width
 check_pins "test pins south, west half" {scan_* test_mode} south 0 $west
 check_pins "PLL clocks at the keep-out" {clk_dsp clk_smp} keepout $kx1 $die_width

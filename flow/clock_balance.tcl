@@ -103,7 +103,8 @@ proc balance_remove_pad {inst} {
   odb::dbNet_destroy $output
 }
 
-proc balance_clocks {} {
+# tag names the pads (clock_leaf_pad_<tag>_N), so that a second balance adds no name twice
+proc balance_clocks {{tag eco}} {
   global balance_roots balance_pad_cell balance_pad_delay
   set block [ord::get_db_block]
   set added 0
@@ -178,7 +179,7 @@ proc balance_clocks {} {
         set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
         for {set pad 0} {$pad < $pads} {incr pad} {
           insert_buffer -buffer_cell $balance_pad_cell -load_pins [get_pins "[$driver getName]/$pin"] \
-            -location $location -buffer_name clock_leaf_pad_eco_$added -net_name clock_leaf_pad_eco_${added}_clock
+            -location $location -buffer_name clock_leaf_pad_${tag}_$added -net_name clock_leaf_pad_${tag}_${added}_clock
           incr added
           incr round_added
         }

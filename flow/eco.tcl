@@ -50,11 +50,17 @@ set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.2
 global_route -start_incremental
-# clock balance on the extracted wires: leaves in func, the domains' scan_clk entries in shift
+# clock balance on the extracted wires: leaves in func; in shift the leaves again, on the func
+# stage's own wires, and then the domains' scan_clk entries. In build B3 the func stage's balance
+# left the hrdata leaves of clk_fab 0.4 to 0.5 ns before the domain's middle (3.74 to 3.84 ns
+# against 4.21 ns), the same in every later stage. The nets that its pads and removed pads change have no extracted
+# wire until the stage's own extraction; the second pass times them on extracted wires, and the
+# shift, capture and setup stages repair hold and setup after it.
 source flow/clock_balance.tcl
 if {$stage eq "func"} {
   balance_clocks
 } elseif {$stage eq "shift"} {
+  balance_clocks eco_shift
   balance_shift
 }
 if {$mode in {func capture}} {

@@ -42,9 +42,20 @@ set_io_pin_constraint -pin_names [get_ports {dac_i* dac_q* dac_valid}] \
 set_io_pin_constraint -pin_names [get_ports {clk_fab rst_dsp_n rst_smp_n rst_fab_n}] \
   -region bottom:[expr {$middle_x + 20}]-[expr {$middle_x + 200}]
 
-# AHB-Lite, south, east half
+# AHB-Lite, south, east of the table column
+# The plan puts the AHB slave in the south-east corner by its pins. With the pins allowed from
+# the middle of the south edge, every one of them landed under the east south record macro (x
+# 1,835 to 2,040 um, build B3's first placement), and the nets from the front end's registers
+# above that macro ran down the channels around it: the worst slew at ss was 4.945 ns on an
+# hrdata port buffer's input in run F6. East of the table column the south edge is open rows.
+# The column's east edge is computed as the macro stage places it.
+set table_master [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
+set record_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+set record_east [expr {120 + 3 * [ord::dbu_to_microns [$record_master getWidth]] + 2 * 60}]
+set table_width [ord::dbu_to_microns [$table_master getWidth]]
+set table_east [expr {($record_east + $keepout_west + $table_width) / 2}]
 set_io_pin_constraint -pin_names [get_ports h*] \
-  -region bottom:[expr {$middle_x + 220}]-[expr {$die_width - 20}]
+  -region bottom:[expr {$table_east + 10}]-[expr {$die_width - 20}]
 
 # test pins, south, west half
 set_io_pin_constraint -pin_names [get_ports {scan_clk test_mode scan_en scan_in* scan_out*}] \
