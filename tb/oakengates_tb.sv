@@ -2849,6 +2849,14 @@ module oakengates_tb;
       if (status != 2'b10)
         fail($sformatf("read of 0x%04h in shift ends with hreadyout %b hresp %b", ID, status[1], status[0]));
       expect_equal("ID read in shift", data, id_value);
+
+      // In shift every domain takes the same rising edge, so the request register, two
+      // synchronizer stages, the acknowledge register, two more stages and the hreadyout
+      // register put the end of a read at least six pulses after its address phase.
+      checks++;
+      if (waits < 6)
+        fail($sformatf("read of 0x%04h in shift ended %0d scan_clk pulses after its address phase, expected at least 6",
+                       ID, waits));
       checks++;
       if (ahb_change_time.size() == 0)
         fail("no AHB output change in a read in shift");
