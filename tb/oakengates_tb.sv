@@ -2761,6 +2761,69 @@ module oakengates_tb;
     scan_in = '0;
   endtask
 
+  // rst_dsp_n alone in shift, applied with scan_clk stopped while every target plays
+  // an echo. The samples still in flight then leave ahead of the first word computed
+  // after the reset, and every later word is zero because no echo is queued.
+  task automatic reset_dsp_in_shift();
+    int playing;
+    int late_words;
+    bit zero_seen;
+
+    // all targets on one echo, so their sum cannot cancel
+    for (int t = 0; t < num_targets; t++)
+      program_target(t, 200, 65535, 32'd0);
+    set_enables(MAX_TARGETS'((1 << num_targets) - 1));
+    send_pulse(1000);
+    check_fit();
+    wait_smp(300);
+    send_pulse(256);
+    wait_smp(100);
+
+    // Host register words take the held write data at every shift pulse, so the enable is written last.
+    set_enables(MAX_TARGETS'((1 << num_targets) - 1));
+
+    // shift into the middle of the echo
+    wait_clocks_low();
+    test_mode_monitor = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    shift_words.delete();
+    record_shift_words = 1'b1;
+    scan_pulses(32);
+    record_shift_words = 1'b0;
+    playing = 0;
+    for (int k = 16; k < 32; k++)
+      if (shift_words[k][28] && shift_words[k][27:0] != '0)
+        playing++;
+    expect_equal("DAC words of the echo in the last 16 shift pulses before rst_dsp_n", playing, 16);
+
+    // reset with scan_clk low, then shift on
+    rst_dsp_n = 1'b0;
+    #200;
+    rst_dsp_n = 1'b1;
+    shift_words.delete();
+    record_shift_words = 1'b1;
+    scan_pulses(24);
+    record_shift_words = 1'b0;
+
+    zero_seen = 1'b0;
+    late_words = 0;
+    foreach (shift_words[k]) begin
+      if (!shift_words[k][28])
+        continue;
+      if (shift_words[k][27:0] == '0)
+        zero_seen = 1'b1;
+      else if (zero_seen)
+        late_words++;
+    end
+    checks++;
+    if (!zero_seen)
+      fail("the DAC shows no zero word in 24 shift pulses after rst_dsp_n");
+    expect_equal("nonzero DAC words after a zero word once rst_dsp_n has acted in shift", late_words, 0);
+    $display("%t  after rst_dsp_n in shift the DAC showed %0d words, the echo's last ones and then zeros",
+             $realtime, shift_words.size());
+  endtask
+
   task automatic run_test_mode();
     int streams;
     logic [31:0] data;
@@ -2905,6 +2968,10 @@ module oakengates_tb;
     $display("%t  shift moved the DAC only on scan_clk edges, captures after shift gave at most two updates on clk_smp edges",
              $realtime);
     $display("%t  not observable at the ports in RTL: the clk_dsp pulse count and the pulse widths", $realtime);
+
+    // Once the chains are in, shift carries chain data instead of samples.
+    if (!chains_inserted)
+      reset_dsp_in_shift();
   endtask
 
   // run selection and watchdog
@@ -2927,7 +2994,7 @@ module oakengates_tb;
       "reset_dsp": watchdog_us = 700.0;
       "reset_fab": watchdog_us = 300.0;
       "reset_ahb": watchdog_us = 300.0;
-      "test_mode": watchdog_us = 200.0;
+      "test_mode": watchdog_us = 300.0;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
