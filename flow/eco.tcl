@@ -47,8 +47,8 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.5
 set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.2
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental
 # clock balance on the extracted wires: leaves in func; in shift the leaves again, on the func
 # stage's own wires, and then the domains' scan_clk entries. In build B3 the func stage's balance

@@ -20,11 +20,14 @@ foreach net [[ord::get_db_block] getNets] {
 
 # routing resources
 # met1 loses most to the cells' own pins and rails, so it keeps half its tracks for access.
+# With the AHB pins east of the table column (build B4), 0.2 on met3 and met4 left an overflow
+# of 151 after layer assignment and 0.15 one of 127, most of it on met3, with the 2D overflow
+# where the gaps of the table column open into the east strip.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.5
 set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.2
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
 
