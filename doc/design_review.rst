@@ -483,9 +483,11 @@ run C9 and our clock report.
        counts rounded down against a fixed target) at the clock stage and
        again in the func ECO stage on extracted wires, which may also take
        pads off late branches and leaves; F6 has clk_dsp 0.717 ns, clk_smp
-       0.184 ns and clk_fab 1.040 ns at the slow corner. The ECO stages
-       route the clock nets again after the balance, which moved clk_fab's
-       ``hrdata`` leaves 0.9 ns early; the fast corner is not balanced on
+       0.184 ns and clk_fab 1.040 ns at the slow corner, with clk_fab's
+       ``hrdata`` leaves 0.9 ns early from the func ECO stage on, whose
+       balance times the nets it changes on estimates. Build B4's flow
+       balances the leaves again in the shift ECO stage on extracted wires;
+       no finished build has run it yet. The fast corner is not balanced on
        its own.
    * - T4
      - The trunk's across segment on met3 runs at the hub's height, near the

@@ -551,3 +551,63 @@ stage did not produce that figure.
      - clean (sign-off)
      - 556,675 (sign-off's cell area)
      - build-b3
+   * - P5
+     - as S4, flow of 7b7bcab
+     - global placement and stitching with the AHB pins east of the table column
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - build-b4
+   * - R2
+     - as P5
+     - placement repair with the port buffers at their pins
+     - +0.10
+     - 0
+     - -
+     - -
+     - -
+     - 559,112
+     - build-b4
+   * - C16
+     - as R2
+     - clock stage with far leaves replaced and leaf pads, hold in shift and capture
+     - +0.07
+     - 0
+     - +0.05
+     - -
+     - -
+     - 597,426
+     - build-b4
+   * - G9
+     - as C16
+     - global routing at 0.1 on met3 and met4, setup and hold repaired, antennas repaired
+     - -1.40
+     - -5.13
+     - -0.03
+     - 0 (16.74% of resources); 151 at 0.2 and 127 at 0.15
+     - -
+     - 617,406
+     - build-b4
+   * - D5
+     - as C16
+     - detailed routing and three antenna rounds
+     - -
+     - -
+     - -
+     - 0 router violations
+     - 9 antenna nets left
+     - -
+     - build-b4
+   * - E9
+     - as C16, flow of 7b7bcab
+     - ECO in func with the clock balance on D5's extraction; stopped in the first antenna repair (GRT-0183)
+     - -0.40 (max RC) before, +0.08 after repair
+     - -
+     - -0.04 (min RC) before
+     - 0 router violations before the antenna round
+     - 49 antenna nets
+     - -
+     - build-b4

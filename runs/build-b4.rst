@@ -1,0 +1,134 @@
+Build B4: runs P5, R2, C16, G9, D5, E9 and F7
+=============================================
+
+B4 is a whole build from the frozen RTL (``6f522e5``, the netlist of run S4
+again) with three flow changes. Every stage ran at 12 threads except the func ECO
+stage, fill and sign-off, which ran at 14. It moves the AHB
+pins to where the plan draws them, widens met3 and met4 for the global
+router, and balances the clock leaves a second time in the shift ECO stage.
+
+Changes
+-------
+
+- ``flow/pins.tcl``: the AHB pins may stand only on the south edge east of
+  the table column. B3's pins were free over the east half of that edge and
+  all 90 landed under the east south record macro (x 1,835 to 2,040 um), while
+  the front end's registers sat above that macro in the central channel
+  (y 541 to 558 um). Their port nets ran down the channels around the macro,
+  and in F6 the worst slew at ss was 4.945 ns on such a net
+  (``output129/A``). In B4 the ``hrdata`` registers stand at y 68 to 95 um,
+  by their pins at x 2,858 to 3,063 um. ``check-floorplan`` checks the new
+  region and fails on B3's placement.
+- ``flow/global_route.tcl`` and ``flow/eco.tcl``: met3 and met4 keep 90% of
+  their tracks (0.1 adjustment) in place of 80%. See global routing below.
+- ``flow/eco.tcl`` and ``flow/clock_balance.tcl``: the shift ECO stage runs
+  the leaf balance again, on the func stage's extraction, ahead of its
+  ``scan_clk`` entry alignment. In B3 the func stage's balance left the
+  ``hrdata`` leaves 0.4 to 0.5 ns before the middle of clk_fab in every later
+  stage. The nets that its pads change have no extracted wire until that
+  stage's own extraction, and the shift, capture and setup stages repair hold
+  and setup after the second pass.
+
+Placement (P5, R2) and clock stage (C16)
+----------------------------------------
+
+Global placement and stitching gave the same 16 chains as before (481 or 482
+flops on clk_dsp, 378 on clk_smp, 99 on clk_fab). Placement repair moved 79
+port buffers to their pins (B3: 124), found 169 slew and 220 capacitance
+violations and inserted 1,065 buffers, and ended at +0.10 ns of setup. The
+clock stage replaced 17 wide leaves by 27 buffers and put 656 branch and leaf
+pads (B3: 922); hold in shift and capture ended at +0.05 ns.
+
+Global routing (G9)
+-------------------
+
+The first try stopped on overflow after layer assignment, at the stock
+adjustments of the flow (0.2 on met3 and met4):
+
+.. code-block:: text
+
+   met3            637437        102245           16.04%             2 /  0 / 104
+   met4            394739         29646            7.51%             1 /  4 / 45
+   Total          2377112        423710           17.82%             3 /  5 / 151
+
+The congestion report put the 2D overflow where the gaps of the table column
+open into the east strip (x 2,829 to 2,836 um, at y 559 and 794 um), on the
+targets' and tables' nets and two target clock nets, which now share that
+opening with the AHB slave's nets to the south-east corner. At 0.15 the
+overflow was 127, and at 0.1 both routes of the stage ended with none (16.25%
+and 16.74% of resources). Repair on the first route took setup from -1.62 to
+-0.04 ns; after the second route, with the trunks' wide rule back, the stage
+ended at -1.40 ns of setup (TNS -5.13 ns) and -0.03 ns of hold on the global
+router's estimate, against -0.88 and -0.38 ns in B3's G8. We did not read the
+worst path at this stage: a scratch session that routed again to time it had
+not finished after 35 minutes and was stopped.
+
+A build of the same commit with the old pin region, started as a fallback
+at 6 threads, passed its first global route with no overflow at 0.2; it was
+stopped once G9 passed, and nothing of it is used.
+
+Detailed routing (D5)
+---------------------
+
+No router violation, 2,979,683 um of wire and 431,592 vias (B3: 2,930,007 um
+and 425,598). The three antenna rounds left 101, 22 and 19 nets, and 9
+stayed, as in B3. The stage took 36 minutes for the route and about
+15 minutes for each antenna round.
+
+On D5's extraction the func ECO stage found the clock leaves further apart
+than in B3, and its balance added many more pads:
+
+.. code-block:: text
+
+   clock balance clk_dsp: leaves from 4.457 to 5.630 ns before, middle 4.892 ns
+   clock balance clk_smp: leaves from 4.734 to 5.190 ns before, middle 4.923 ns
+   clock balance clk_fab: leaves from 2.967 to 3.165 ns before, middle 3.129 ns
+   clock balance: 58 pads removed, 1650 pads added
+   eco func: 1686 cells added, 44 resized
+
+The stage's repair on the extracted wires then found 87 slew, 12
+capacitance and 7 fanout violations (18 buffers, 40 cells resized), took
+setup in func from -0.36 to +0.08 ns on five endpoints, and added 18 hold
+buffers. Legalization moved no cell more than 43 um. On D5's extraction,
+before these edits, func stood at -0.40 ns of setup and -0.04 ns of hold.
+
+The func ECO (E9) stopped and sign-off (F7) was not run
+-------------------------------------------------------
+
+The detailed routing stage took 74 minutes in all, so the four ECO stages and
+a sign-off run could not end within the session. E9 was started alone
+(``make signoff THREADS=14 ECO_MODES=func``), so that a whole sign-off run
+would at least judge the new pins. It routed all 56,728 nets again to no
+router violation in 37 minutes, found 49 nets over an antenna ratio, and
+stopped in the first antenna repair:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 165 diodes.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_gen_target\[1\].u_target_synth.u_clock_gate.g_scan.u_cell_clone_1_clock
+   [ERROR GRT-0183] Net net14998: heap underflow during 3D maze routing.
+   Error: eco.tcl, 173 GRT-0183
+
+The global router failed while it took the trunks' wide rule off a target
+clock net to clear congestion. The global-route stage already routes its
+first pass with that rule taken off for the same kind of failure, and the ECO
+stages keep it. The next try takes the rule off the clock nets in the ECO
+stages around the antenna repair. It is not in the flow yet, because it has
+not run. No E9 database exists, the shift, capture and setup ECO stages, and
+with them the second leaf balance, have not run in B4, and F6 (build B3)
+holds the latest sign-off figures.
+
+What is next, besides that fix: run the four ECO stages on D5 and the whole
+sign-off. The func balance added 1,650 pads and took 58 off, against 495 and
+44 in B3's E5. clk_dsp's leaf medians spread from 4.457 to 5.630 ns on D5's
+extraction (B3's D4: 4.585 to 5.517 ns), and after the late branches lost
+their pads the target stayed at 5.365 ns (B3: 5.030 ns), so most early leaves
+took two or three pads. Why the late branches kept that much delay is the
+first thing to read on E9's extraction, together with the clock report.
+
+.. image:: detail-route-d5.png
+   :width: 480
+
+The picture is D5's database: cells in blue, clock trunks in green, the
+macros in red and the keep-out in grey. The AHB slave's registers stand in
+the south-east corner by their pins.
