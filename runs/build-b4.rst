@@ -1,9 +1,9 @@
-Build B4: runs P5, R2, C16, G9, D5, E9 and F7
-=============================================
+Build B4: runs P5, R2, C16, G9, D5 and E9
+=========================================
 
 B4 is a whole build from the frozen RTL (``6f522e5``, the netlist of run S4
 again) with three flow changes. Every stage ran at 12 threads except the func ECO
-stage, fill and sign-off, which ran at 14. It moves the AHB
+stage, which ran at 14. It moves the AHB
 pins to where the plan draws them, widens met3 and met4 for the global
 router, and balances the clock leaves a second time in the shift ECO stage.
 
@@ -32,8 +32,9 @@ Changes
 Placement (P5, R2) and clock stage (C16)
 ----------------------------------------
 
-Global placement and stitching gave the same 16 chains as before (481 or 482
-flops on clk_dsp, 378 on clk_smp, 99 on clk_fab). Placement repair moved 79
+Global placement and stitching gave 16 chains of the same sizes as before,
+14 on clk_dsp (481 or 482 flops), one on clk_smp (378) and one on clk_fab
+(99), in another order. Placement repair moved 79
 port buffers to their pins (B3: 124), found 169 slew and 220 capacitance
 violations and inserted 1,065 buffers, and ended at +0.10 ns of setup. The
 clock stage replaced 17 wide leaves by 27 buffers and put 656 branch and leaf
@@ -74,6 +75,41 @@ No router violation, 2,979,683 um of wire and 431,592 vias (B3: 2,930,007 um
 and 425,598). The three antenna rounds left 101, 22 and 19 nets, and 9
 stayed, as in B3. The stage took 36 minutes for the route and about
 15 minutes for each antenna round.
+
+Our clock report on D5's extraction (the stage's own SPEF at the kit's
+maximum and minimum rules, run by hand with ``flow/report_clocks.tcl`` on
+the detailed-route database), against B3's D4 on the same report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss
+     - D4 (B3)
+     - D5 (B4)
+   * - clk_dsp skew
+     - 1.138 ns
+     - 1.174 ns (0.416 ns at ff)
+   * - clk_fab skew
+     - 0.954 ns
+     - 0.203 ns (0.049 ns at ff)
+   * - clk_smp skew
+     - 0.424 ns
+     - 0.459 ns (0.174 ns at ff)
+   * - scan_clk skew in shift
+     - 1.594 ns
+     - 1.174 ns (0.416 ns at ff)
+   * - clk_dsp and clk_smp insertion in func
+     - 5.523 and 5.380 ns
+     - 5.630 and 5.192 ns
+
+With the AHB slave by its pins, clk_fab's 99 registers sit together and the
+``hrdata`` leaves are no longer early. The spread in shift is now clk_dsp's
+own, up to ``gen_target[3].u_target_synth.partial_q[30]`` at 5.630 ns.
+Target 3's clock gate clone net
+(``clknet_0_gen_target[3].u_target_synth.u_clock_gate.g_scan.u_cell_clone_1_clock``)
+is one of those whose wide rule the global router dropped where the table
+column's gaps meet the east strip. We have not traced whether that register
+hangs on it.
 
 On D5's extraction the func ECO stage found the clock leaves further apart
 than in B3, and its balance added many more pads:
