@@ -165,7 +165,24 @@ if {$added + $resized > 0} {
     if {$violations == 0} {
       break
     }
-    repair_antennas -iterations 5 -allow_congestion
+    # The clock nets' wide rule is lifted while the diodes are routed globally, as in the
+    # global-route stage, and put back for the detailed router. In build B4's first func stage
+    # (E9) the global router dropped the rule on a target's clock net to ease congestion and
+    # then stopped on another net (GRT-0183, heap underflow). The router routes one iteration
+    # from detailed routing (GRT-0121).
+    set wide_nets {}
+    foreach net [$block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL"} {
+        lappend wide_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+      }
+    }
+    repair_antennas -iterations 1 -allow_congestion
+    foreach entry $wide_nets {
+      lassign $entry net rule
+      $net setNonDefaultRule $rule
+    }
     detailed_route {*}$route_args
   }
 } else {
