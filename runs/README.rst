@@ -611,3 +611,23 @@ stage did not produce that figure.
      - 49 antenna nets
      - -
      - build-b4
+   * - E10
+     - as C16, flow of d7fcc0b
+     - ECO in func on D5: clock balance, repair, full route and two antenna rounds
+     - -0.04 (own extraction)
+     - -
+     - +0.01 (own extraction)
+     - 0 router violations
+     - 2 antenna nets
+     - -
+     - build-b4
+   * - E11
+     - as E10
+     - ECO in shift on E10: second leaf balance, scan_clk entries, hold repair, full route, two antenna rounds
+     - -
+     - -
+     - +0.02 in shift (own extraction)
+     - 0 router violations
+     - 1 antenna net
+     - -
+     - build-b4

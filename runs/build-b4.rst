@@ -149,18 +149,36 @@ The global router failed while it took the trunks' wide rule off a target
 clock net to clear congestion. The global-route stage already routes its
 first pass with that rule taken off for the same kind of failure, and the ECO
 stages keep it. The next try takes the rule off the clock nets in the ECO
-stages around the antenna repair. It is not in the flow yet, because it has
-not run. No E9 database exists, the shift, capture and setup ECO stages, and
-with them the second leaf balance, have not run in B4, and F6 (build B3)
-holds the latest sign-off figures.
+stages around the antenna repair; that is the second try below. No E9
+database exists.
 
-What is next, besides that fix: run the four ECO stages on D5 and the whole
-sign-off. The func balance added 1,650 pads and took 58 off, against 495 and
-44 in B3's E5. clk_dsp's leaf medians spread from 4.457 to 5.630 ns on D5's
+The func balance added 1,650 pads and took 58 off, against 495 and 44 in
+B3's E5. clk_dsp's leaf medians spread from 4.457 to 5.630 ns on D5's
 extraction (B3's D4: 4.585 to 5.517 ns), and after the late branches lost
 their pads the target stayed at 5.365 ns (B3: 5.030 ns), so most early leaves
-took two or three pads. Why the late branches kept that much delay is the
-first thing to read on E9's extraction, together with the clock report.
+took two or three pads. A scratch timing session on D5's database and
+extraction (``report_checks -format full_clock_expanded`` at ss, run by hand)
+read the latest register's clock path, ``partial_q[30]`` of target 3:
+
+.. code-block:: text
+
+   clock_port_dsp (port buffer)          0.271
+   u_mode_mux (mux2_1)                   0.581
+   clock_trunk_dsp_0, _1                 1.662
+   clock_hub_dsp_5                       2.211
+   clock_gate_tap_dsp_10 (9 loads)       3.113
+   clock_pad_dsp_20713769 (branch pad)   3.533
+   clock gate clone (sdlclkp_4)          3.853
+   clkbuf_0 of the gate's tree           4.305
+   clkbuf_3_1_0 (0.415 pF, 3 loads)      5.074
+   clock_split_6 (3 registers)           5.630
+
+The leaf was late for two reasons of its own: the tree builder's level-3
+buffer drove three split buffers over a long net (0.415 pF, 0.632 ns of
+slew), and the split buffer that the clock stage put at the registers'
+centroid then took 0.47 ns from that slew. The balance took off the branch
+pad (0.41 ns), which set the target at 5.365 ns; no step of the flow shortens
+a leaf.
 
 .. image:: detail-route-d5.png
    :width: 480
@@ -168,3 +186,78 @@ first thing to read on E9's extraction, together with the clock report.
 The picture is D5's database: cells in blue, clock trunks in green, the
 macros in red and the keep-out in grey. The AHB slave's registers stand in
 the south-east corner by their pins.
+
+ECO stages on D5, second try (E10, E11, E12)
+--------------------------------------------
+
+``flow/eco.tcl`` now takes the wide rule off every net while
+``repair_antennas`` routes the diodes and puts it back for the detailed
+router, and asks for one iteration, as the router's warning GRT-0121 says it
+does from a detailed route. The chain was started as
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` at ``d7fcc0b``.
+
+E10 (func) made the same edits as E9 (the same balance, 1,686 cells added and
+44 resized) and routed all 56,728 nets again to no violation. Its antenna
+rounds then ran through: 49 nets, 165 diodes, 11 nets, then 2 nets left. The
+global router dropped the wide rule on 21 clock nets during the full route
+(GRT-0273), as in E9. The stage took 83 minutes, 40 of them the route. On
+its own extraction func stood at -0.04 ns of setup and +0.01 ns of hold.
+
+Our clock report on E10's extraction at ss (run by hand as above): clk_dsp
+skew 0.525 ns, clk_smp 0.331 ns, clk_fab 0.082 ns, all within 0.6 ns; the
+shift skew was still 0.926 ns, from ``u_record_b1_2``'s clock pin to
+``gen_target[1].u_target_synth.sample_i[15]``.
+
+E11 (shift) started at -0.23 ns of hold in shift (TNS -7.49 ns). Its second
+leaf balance, on E10's wires, then the entry alignment:
+
+.. code-block:: text
+
+   clock balance clk_dsp: leaves from 8.125 to 8.649 ns before, middle 8.373 ns
+   clock balance clk_smp: leaves from 7.724 to 8.055 ns before, middle 7.877 ns
+   clock balance clk_fab: leaves from 8.107 to 8.188 ns before, middle 8.147 ns
+   clock balance: 8 pads removed, 312 pads added
+   shift balance round 1: target centre 8.460 ns, 3 pads added
+   shift balance round 2: target centre 8.460 ns, 1 pads added
+
+Hold repair added 121 buffers; the route ended with no violation, antenna
+rounds of 22 and 3 nets left 1, and the stage ended at +0.02 ns of hold in
+shift. It took 85 minutes. Our clock report on E11's extraction at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss
+     - D5
+     - E10
+     - E11
+   * - clk_dsp skew
+     - 1.174 ns
+     - 0.525 ns
+     - 0.280 ns
+   * - clk_smp skew
+     - 0.459 ns
+     - 0.331 ns
+     - 0.183 ns
+   * - clk_fab skew
+     - 0.203 ns
+     - 0.082 ns
+     - 0.084 ns
+   * - scan_clk skew in shift
+     - 1.174 ns
+     - 0.926 ns
+     - 0.323 ns
+   * - clk_dsp and clk_smp insertion in func
+     - 5.630 and 5.192 ns
+     - 5.582 and 5.227 ns
+     - 5.553 and 5.225 ns
+
+Every skew target is met at ss on E11's wires; insertion is not.
+
+The setup stage was left out. At 83 to 85 minutes a stage, the four stages
+and a sign-off run would have taken well over five hours, so the chain was
+stopped as the setup stage started and run again with
+``ECO_MODES="func shift capture"``: the layout filled and signed off is
+E12's (capture). Func setup is then last repaired in E10 on D5-based
+estimates for the nets that the balance changed, and capture's own setup
+repair in E12.
