@@ -631,3 +631,13 @@ stage did not produce that figure.
      - 1 antenna net
      - -
      - build-b4
+   * - E12
+     - as E10
+     - ECO in capture on E11: repair in capture, full route, two antenna rounds; the last stage of F7
+     - -0.08 in capture (own extraction)
+     - -
+     - +0.04 in capture (own extraction)
+     - 0 router violations
+     - 1 antenna net
+     - -
+     - build-b4

@@ -200,7 +200,7 @@ E10 (func) made the same edits as E9 (the same balance, 1,686 cells added and
 44 resized) and routed all 56,728 nets again to no violation. Its antenna
 rounds then ran through: 49 nets, 165 diodes, 11 nets, then 2 nets left. The
 global router dropped the wide rule on 21 clock nets during the full route
-(GRT-0273), as in E9. The stage took 83 minutes, 40 of them the route. On
+(GRT-0273), as in E9. The stage took 84 minutes, 40 of them the route. On
 its own extraction func stood at -0.04 ns of setup and +0.01 ns of hold.
 
 Our clock report on E10's extraction at ss (run by hand as above): clk_dsp
@@ -222,7 +222,7 @@ leaf balance, on E10's wires, then the entry alignment:
 
 Hold repair added 121 buffers; the route ended with no violation, antenna
 rounds of 22 and 3 nets left 1, and the stage ended at +0.02 ns of hold in
-shift. It took 85 minutes. Our clock report on E11's extraction at ss:
+shift. It took 77 minutes. Our clock report on E11's extraction at ss:
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,16 @@ shift. It took 85 minutes. Our clock report on E11's extraction at ss:
 
 Every skew target is met at ss on E11's wires; insertion is not.
 
-The setup stage was left out. At 83 to 85 minutes a stage, the four stages
+E12 (capture) started at -0.28 ns of setup and +0.02 ns of hold in capture
+on E11's extraction. Its repair found 50 slew, 10 capacitance and 2 fanout
+violations (5 cells resized, 1 buffer), took setup from -0.284 to +0.050 ns
+on five endpoints (worst ``u_record_store.face[72]``, 17 cells resized) and
+added 38 hold buffers. The route ended with no violation; antenna rounds of
+30 nets (53 diodes) and 8 nets (23 diodes) left 1. On its own extraction
+capture stood at -0.08 ns of setup and +0.04 ns of hold. It took 94 minutes,
+about 55 of them the route.
+
+The setup stage was left out. At 77 to 94 minutes a stage, the four stages
 and a sign-off run would have taken well over five hours, so the chain was
 stopped as the setup stage started and run again with
 ``ECO_MODES="func shift capture"``: the layout filled and signed off is
