@@ -641,3 +641,13 @@ stage did not produce that figure.
      - 1 antenna net
      - -
      - build-b4
+   * - F7
+     - as E10, fill of E12
+     - GDS and the whole ``signoff run``; setup missed in func and capture
+     - -0.078 (sign-off)
+     - -0.107 (func, sign-off)
+     - +0.019 (sign-off)
+     - -
+     - clean (sign-off)
+     - 566,461 (sign-off's cell area)
+     - build-b4

@@ -1,5 +1,5 @@
-Build B4: runs P5, R2, C16, G9, D5 and E9
-=========================================
+Build B4: runs P5, R2, C16, G9, D5, E9 to E12 and F7
+====================================================
 
 B4 is a whole build from the frozen RTL (``6f522e5``, the netlist of run S4
 again) with three flow changes. Every stage ran at 12 threads except the func ECO
@@ -270,3 +270,102 @@ stopped as the setup stage started and run again with
 E12's (capture). Func setup is then last repaired in E10 on D5-based
 estimates for the nets that the balance changed, and capture's own setup
 repair in E12.
+
+Sign-off (F7)
+-------------
+
+F7 is ``make signoff THREADS=12 ECO_MODES="func shift capture"
+SIGNOFF_ARGS=--record`` on E12, at commit ``4ea0caf`` (flow of ``d7fcc0b``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL oakengates (not signed off): 23 passed; failed: slack, clocks; open: antenna, electrical, sdc, constrained; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL  slack        64 of 66 items passed, 667 s
+           fail setup/func/ss_100C_1v60: -0.077938 ns (at least 0), gen_target[3].u_target_synth.partial_q[2]$_DFF_P_/Q to gen_target[3].u_target_synth.sample_q[15]$_DFF_PN0_/D; 2 of 14952 endpoints miss, by 0.1066 ns in all
+           fail setup/capture/ss_100C_1v60: -0.077938 ns (at least 0), [same path]; 3 of 14913 endpoints miss, by 0.1126 ns in all
+   FAIL  clocks       18 of 22 items passed, 853 s
+           fail slew/func/tt_025C_1v80: 229.78 ps (at most 150), gen_table[0].u_sine_table.data_0[4]$_DFF_P_/CLK; 71 of 7224 pins over
+           fail pending/port_skew/func/ss_100C_1v60/clk_fab: nothing fails under the pending row oakengates:clocks:port_skew/func/ss_100C_1v60/clk_fab: remove the row
+
+The clk_fab port skew, open since F5, is met, and its pending row is
+removed. slack and clocks failed on misses with no pending row; both now have
+one in ``signoff/pending`` with F7's figures. Against F6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F6 (build B3)
+     - F7 (build B4)
+   * - Worst setup
+     - +0.038 ns
+     - -0.078 ns (func and capture, ss, target 3 ``partial_q[2]`` to ``sample_q[15]``)
+   * - Worst hold
+     - +0.044 ns
+     - +0.019 ns
+   * - Clock-pin slew at tt
+     - none over
+     - 71 pins over 150 ps, worst 229.78 ps
+   * - clk_fab port skew at ss
+     - 0.678 ns
+     - met
+   * - Slew pins over at ss
+     - 168, worst 4.945 ns (``output129/A``)
+     - 104, worst 2.82 ns (a target's ``quadrant_face[0]`` D net with eleven antenna diodes)
+   * - Capacitance pins over at ss
+     - 13, worst ``request_data[2]`` Q 634 fF
+     - 2: a table macro's ``dout1[13]`` 60.72 fF against 27.56 fF, ``request_data[6]`` Q 373.3 fF against 341.5 fF
+   * - Antenna nets
+     - 1
+     - 1 (net14994 on met4 into table 2's ``din0[17]``, ratio 21,097.73 against 13,762.88)
+   * - Placed cells
+     - 61,028
+     - 62,792
+   * - Cell area
+     - 556,675 um2
+     - 566,461 um2
+   * - Wire
+     - 2,912,537 um, 428,262 vias
+     - 2,990,620 um, 441,157 vias
+   * - Power in the workload
+     - 121.6 mW, 24.6 mW of it clock
+     - 125.9 mW, 28.9 mW of it clock, 75.3 mW macros
+   * - IR drop
+     - 0.41% and 0.39%
+     - 0.41% (VDD, 7.43 mV worst)
+
+DRC, LVS, routing, parasitics, crossings, IR drop, power, equivalence,
+gatesim, rtl, bench, coverage and mutants pass.
+
+What the misses come from, as far as read:
+
+- Setup: the path is inside target 3, whose clock leaves the func balance
+  and the shift stage's second balance moved. The setup stage, which repairs
+  func last, was left out of F7. Tried afterwards on E12 (by
+  ``make image-routed`` without ``ECO_MODES``, which rebuilt the chain's
+  default last stage), it read the same path at -0.077 ns and stopped in
+  ``repair_timing``:
+
+  .. code-block:: text
+
+     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'gen_target\[3\].u_target_synth.sample_begins$_DFF_PN0_/Q' and net 'gen_target\[3\].u_target_synth.sample_begins' at grid (2549550, 748650): found route to 1 pins, expected 5
+     Error: eco.tcl, 72 RSZ-0074
+
+  E12's own setup repair had already warned ``makeBufferedNet failed`` on the
+  same driver (RSZ-0075). The setup stage cannot run on B4 as the flow stands.
+- Slew: the D net of ``gen_target[2].u_target_synth.quadrant_face[0]``
+  carries eleven antenna diodes (``ANTENNA_1234`` to ``ANTENNA_1244``), which
+  the ECO stages' antenna rounds added after their slew repair. No repair
+  follows the last antenna round.
+- Clock-pin slew: the leaf ``clknet_4_1__leaf_clock_tap_dsp_7_clock`` drives
+  table 0's four output registers at y 102 to 105 um and two record host-data
+  registers at y 529 to 532 um from a buffer at (2500, 554), 0.170 pF of wire
+  at ss (a scratch session on the final database and sign-off's extraction).
+  Its span is over the clock stage's 400 um split limit, yet it was not
+  split; why is not traced.
+
+.. image:: routed-f7.png
+   :width: 480
+
+The picture is F7's routed GDS, metals 1 to 4. The AHB nets now run to the
+south-east corner.
