@@ -126,10 +126,10 @@ First review
        corners. Not met yet: run C9 had 1.68 ns at the slow corner and
        0.55 ns at the fast corner; run F6 (build B3, on sign-off's
        extraction) has 1.040 ns at the slow corner, set by clk_fab's early
-       ``hrdata`` leaves, and 0.385 ns at the fast corner. Build B4's shift
-       ECO stage E11 has 0.323 ns at the slow corner on its own extraction
-       (our clock report; the fast corner not read), after a second leaf
-       balance and the entry alignment. The delay line still has its two
+       ``hrdata`` leaves, and 0.385 ns at the fast corner. Build B4's run F7 has
+       0.332 ns at the slow corner and 0.197 ns at the fast corner (our clock
+       report on sign-off's extraction), after a second leaf balance in the
+       shift ECO stage and the entry alignment: met. The delay line still has its two
        stages, and pads on each domain's ``scan_clk`` entry align the
        domains (row T2).
    * - R11
@@ -455,8 +455,9 @@ run C9 and our clock report.
        5.20 ns on clk_dsp and 4.62 ns on clk_smp at the slow corner, 2.05 and
        1.90 ns at the fast corner. Gate cloning is done since; run F6 has
        5.10 ns on clk_dsp and 5.37 ns on clk_smp at the slow corner, 1.90
-       and 2.00 ns at the fast corner, with the leaf pads of build B3; E11
-       (build B4) 5.55 and 5.23 ns at the slow corner on its own extraction.
+       and 2.00 ns at the fast corner, with the leaf pads of build B3; run F7
+       (build B4) 5.56 and 5.24 ns at the slow corner in func, 6.17 and
+       5.81 ns in capture, 2.06 and 1.92 ns at the fast corner.
    * - T2
      - In shift ``scan_clk`` runs 3 to 4 mm from the south edge to the
        controllers' scan muxes under the PLL pins, while ``clk_fab`` registers
@@ -469,8 +470,8 @@ run C9 and our clock report.
      - the clock report in shift over every ``scan_clk`` register. Not fixed:
        C9 has 1.68 ns at the slow corner and 0.55 ns at the fast corner, and
        F6 1.040 and 0.385 ns, after the shift ECO stage aligned the domains
-       again on extracted wires; E11 (build B4) 0.323 ns at the slow corner
-       on its own extraction. The tree builder buffers ``scan_clk`` as one
+       again on extracted wires; run F7 (build B4) 0.332 and 0.197 ns,
+       met. The tree builder buffers ``scan_clk`` as one
        net, and the delay line still has its two stages.
    * - T3
      - One pad for each 0.33 ns lacking leaves up to 0.16 ns in a branch, and
@@ -492,9 +493,9 @@ run C9 and our clock report.
        ``hrdata`` leaves 0.9 ns early from the func ECO stage on, whose
        balance times the nets it changes on estimates. Build B4's flow
        balances the leaves again in the shift ECO stage on extracted wires;
-       on E11's own extraction clk_dsp has 0.280 ns, clk_smp 0.183 ns and
-       clk_fab 0.084 ns at the slow corner (our clock report; the fast corner
-       not read). The fast corner is not balanced on its own.
+       run F7 has clk_dsp 0.277 ns, clk_smp 0.200 ns and clk_fab 0.074 ns at
+       the slow corner and 0.128, 0.069 and 0.054 ns at the fast corner (our
+       clock report on sign-off's extraction), all met. The fast corner is not balanced on its own.
    * - T4
      - The trunk's across segment on met3 runs at the hub's height, near the
        middle table macro, and a hub at a domain's median can fall on a macro.

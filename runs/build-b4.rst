@@ -364,6 +364,51 @@ What the misses come from, as far as read:
   Its span is over the clock stage's 400 um split limit, yet it was not
   split; why is not traced.
 
+Our clock report on F7 (final database, sign-off's extraction), from
+``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - ff
+     - Target
+   * - clk_dsp skew
+     - 0.277 ns (0.717 ns in F6)
+     - 0.128 ns
+     - 0.6 ns
+   * - clk_smp skew
+     - 0.200 ns (0.184 ns)
+     - 0.069 ns
+     - 0.6 ns
+   * - clk_fab skew
+     - 0.074 ns (1.040 ns)
+     - 0.054 ns
+     - 0.6 ns
+   * - scan_clk skew in shift
+     - 0.332 ns (1.040 ns)
+     - 0.197 ns
+     - 0.6 ns
+   * - clk_dsp insertion, func and capture
+     - 5.562 and 6.167 ns (5.099 ns in func)
+     - 2.058 and 2.247 ns
+     - 3.5 ns
+   * - clk_smp insertion, func and capture
+     - 5.243 and 5.812 ns (5.369 ns in func)
+     - 1.924 and 2.105 ns
+     - 3.5 ns
+
+Every skew target is met in every mode at both corners for the first time;
+the report fails on insertion at ss alone.
+
+The rest of ``make signoff``'s own checks passed on F7: the floorplan and
+scan check, the supply and mode checks on the final database, the scan
+shift simulation through all 16 chains of the final netlist (7,216 scan
+flops, 546 shift clocks), the four-state and clock controller simulations,
+and every self-test on its broken input. The target exits non-zero on the
+sign-off verdict and on the clock report's insertion figures.
+
 .. image:: routed-f7.png
    :width: 480
 
