@@ -289,7 +289,10 @@ SIGNOFF_ARGS=--record`` on E12, at commit ``4ea0caf`` (flow of ``d7fcc0b``):
 
 The clk_fab port skew, open since F5, is met, and its pending row is
 removed. slack and clocks failed on misses with no pending row; both now have
-one in ``signoff/pending`` with F7's figures. Against F6:
+one in ``signoff/pending`` with F7's figures. ``signoff run --only
+slack,clocks`` on the same database with those rows, at 3 threads, then
+ended ``SIGNOFF PARTIAL`` with both groups ``OPEN`` (slack 64 of 66, clocks
+18 of 21 items passed). Against F6:
 
 .. list-table::
    :header-rows: 1
