@@ -94,7 +94,7 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb
 $(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/detail_route.odb $(SDC_FILES)
 $(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/eco_func.odb $(SDC_FILES)
 $(BUILD_DIR)/eco_capture.odb: $(BUILD_DIR)/eco_shift.odb $(SDC_FILES)
-$(BUILD_DIR)/eco_setup.odb: $(BUILD_DIR)/eco_capture.odb $(SDC_FILES)
+$(BUILD_DIR)/eco_setup.odb: $(BUILD_DIR)/eco_capture.odb $(SDC_FILES) flow/long_routes.tcl
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(ECO_LAST).odb
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py

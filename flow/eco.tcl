@@ -63,12 +63,25 @@ if {$stage eq "func"} {
   balance_clocks eco_shift
   balance_shift
 }
+# The setup stage, the last, first buffers the nets whose routes break a slew or capacitance
+# limit along their own route guides (flow/long_routes.tcl), since repair_design leaves them.
+# Its setup repair neither buffers nor removes buffers: in build B4 both moves build trees from
+# global routes that the ECO reroutes had left stale, and stopped the stage on E12 (RSZ-0074 on
+# gen_target[3].u_target_synth.sample_begins for buffering; a crash in stitchTrees for buffer
+# removal). Sizing and pin swaps took the same three endpoints from -0.077 ns to +0.092 ns in a
+# trial session on E12's extraction. The func, shift and capture stages run as before.
+set setup_moves {}
+if {$stage eq "setup"} {
+  source flow/long_routes.tcl
+  buffer_long_routes
+  set setup_moves {-skip_buffering -skip_buffer_removal}
+}
 if {$mode in {func capture}} {
   # slew and capacitance on the extracted wires, which the global-route estimate undercounts on
   # the long port nets and SRAM outputs, then setup on them. Capture repeats it, since its
   # functional pulses time the SRAM read paths with the test-mode constraints.
   repair_design_free $mode -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$setup_moves
 }
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -repair_tns 100
 set added 0
