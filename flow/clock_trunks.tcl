@@ -447,13 +447,23 @@ foreach net [$block getNets] {
   if {![string match clkbuf_* [$leaf getName]]} {
     continue
   }
+  # An SRAM clock pin on the leaf does not keep its registers from being split: it stays on the
+  # leaf buffer, which then drives that pin alone. In build B4 a leaf that also held table 0's
+  # clk0 was left whole, and its six registers, 430 um apart once the SRAM clock pins section
+  # had moved clk0 to a buffer of its own, reached 230 ps of clock slew at tt (run F7).
   set loads {}
+  set macro_pins {}
   set registers_only 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[regexp {clkbuf|dlclkp|sky130_sram} [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sky130_sram* $master]} {
+      lappend macro_pins $iterm
+      continue
+    }
+    if {[regexp {clkbuf|dlclkp} $master]} {
       set registers_only 0
     }
     lappend loads $iterm
@@ -468,12 +478,13 @@ foreach net [$block getNets] {
   lassign [iterm_location [$leaf findITerm X]] leaf_x leaf_y
   set offset [expr {abs($leaf_x - $load_x) + abs($leaf_y - $load_y)}]
   if {([llength $loads] > 1 && [span $loads] > $leaf_span) || $offset > $leaf_span / 2} {
-    lappend wide [list $leaf $loads]
+    lappend wide [list $leaf $loads $macro_pins]
   }
 }
 set split_count 0
+set kept_leaves 0
 foreach entry $wide {
-  lassign $entry leaf loads
+  lassign $entry leaf loads macro_pins
   set parent [[$leaf findITerm A] getNet]
   set leaf_net [[$leaf findITerm X] getNet]
   foreach part [split_wide $loads $leaf_span] {
@@ -487,10 +498,24 @@ foreach entry $wide {
     }
     incr split_count
   }
-  odb::dbInst_destroy $leaf
-  odb::dbNet_destroy $leaf_net
+  if {[llength $macro_pins] > 0} {
+    # the kept buffer moves to its SRAM clock pins, where the SRAM clock pins section below
+    # would have put a buffer of their own
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $macro_pins {
+      set box [$iterm getBBox]
+      incr sum_x [expr {[$box xMin] + [$box dx] / 2}]
+      incr sum_y [expr {[$box yMin] + [$box dy] / 2}]
+    }
+    $leaf setLocation [expr {$sum_x / [llength $macro_pins]}] [expr {$sum_y / [llength $macro_pins]}]
+    incr kept_leaves
+  } else {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
 }
-puts "wide leaves: [llength $wide] replaced by $split_count buffers"
+puts "wide leaves: [llength $wide] replaced by $split_count buffers; $kept_leaves leaf buffers kept for SRAM clock pins alone"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
