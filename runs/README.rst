@@ -651,3 +651,23 @@ stage did not produce that figure.
      - clean (sign-off)
      - 566,461 (sign-off's cell area)
      - build-b4
+   * - E13
+     - as E10, flow of ``dff7cda``
+     - setup ECO stage on E12: 16 buffers along the guides of 12 nets over a slew or capacitance limit, setup repair by sizing and pin swaps, 9 hold buffers, full route, two antenna rounds
+     - -0.03 in func (own extraction)
+     - -
+     - +0.05 in func (own extraction)
+     - 0 router violations
+     - 1 antenna net
+     - -
+     - build-b4
+   * - F8
+     - as E13, fill of E13
+     - GDS and the whole ``signoff run``: ``SIGNOFF OPEN``, every miss under a pending row
+     - -0.034 (sign-off)
+     - -0.044 (capture, sign-off)
+     - +0.014 (sign-off)
+     - -
+     - clean (sign-off)
+     - 566,889 (sign-off's cell area)
+     - build-b4

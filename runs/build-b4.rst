@@ -1,5 +1,5 @@
-Build B4: runs P5, R2, C16, G9, D5, E9 to E12 and F7
-====================================================
+Build B4: runs P5, R2, C16, G9, D5, E9 to E13, F7 and F8
+========================================================
 
 B4 is a whole build from the frozen RTL (``6f522e5``, the netlist of run S4
 again) with three flow changes. Every stage ran at 12 threads except the func ECO
@@ -417,3 +417,131 @@ sign-off verdict and on the clock report's insertion figures.
 
 The picture is F7's routed GDS, metals 1 to 4. The AHB nets now run to the
 south-east corner.
+
+Setup stage (E13) and sign-off F8
+---------------------------------
+
+Two faults kept the setup stage from running on E12 and left the slew misses
+of F7 in place. Both were read in trial sessions on E12 and its extraction
+before the stage ran.
+
+- Setup repair. With buffering, ``repair_timing`` stopped on RSZ-0074 (above).
+  With ``-skip_buffering`` alone, buffer removal crashed (signal 11 in
+  ``rsz::Resizer::stitchTrees`` under ``UnbufferMove``). With both moves off,
+  three pin swaps took the three endpoints from -0.077 to +0.092 ns.
+- Slew. ``repair_design`` on the extracted wires reported 48 slew violations
+  and then changed nothing (0 resized, 0 buffers, "53 nets repaired, 0
+  remaining"); ``report_check_types`` after it still read 2.82 ns on the
+  same pin. The resizer times a net it touches on wire-load estimates
+  (EST-0027), so every ECO stage's ``repair_design`` was a no-op on routed
+  nets. Estimating on global routes instead stopped on stale trees
+  (RSZ-0074 on ``net8457``).
+- Cause of the slew misses: the routes. A count of routed length against
+  pin half-perimeter on F7's DEF found 128 nets more than 500 um over, the
+  same on D5, so the detours come from the global route. The worst,
+  ``net11045``, runs from a ``clkbuf_8`` at (2360, 868) on the west side of
+  table 1 to a register at (2746, 793) under it: 460 um apart, 3,058 um
+  routed on met1 to met3 around the top of the macro and back along the
+  east edge, with eleven diodes.
+
+The setup stage (``dff7cda``) now runs ``flow/long_routes.tcl`` first. It
+reads the pins over a limit on the extracted wires, joins each net's route
+guides into a graph, and puts a ``buf_8`` every 1,200 um along the guide
+path from the driver to the worst load (a driver over its capacitance gets
+its first buffer 50 um out). On E13 it placed 16 buffers on 12 nets, for
+example:
+
+.. code-block:: text
+
+   long routes: net11045, 3291 um along its guides to ANTENNA_1243/DIODE, 2 buffers
+   long routes: net13508, 3550 um along its guides to gen_target[0].u_target_synth.doppler_phase[19]$_DFFE_PN0P_/SCD, 2 buffers
+   long routes: gen_table\[1\].u_sine_table.macro_data_1\[13\], 342 um along its guides to , 1 buffers
+   long routes: 12 nets over a limit, 16 buffers
+
+The stage's setup repair then made its three swaps, hold repair added 9
+buffers, legalization moved no cell more than 21.5 um, and the full route
+ended with no violation (2,986,900 um). The antenna rounds found 16 and 2
+nets, and 1 stayed. On its own extraction func ended at -0.03 ns of setup
+and +0.05 ns of hold: the reroute took back the swaps' margin on the same
+path. The stage took about 85 minutes at 12 threads. Only the setup stage
+changed; E10 to E12 were kept, and their files were touched so that make
+would not run them again.
+
+F8 is ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` at ``dff7cda``, the
+GDS filled from E13:
+
+.. code-block:: text
+
+   SIGNOFF OPEN oakengates (not signed off): 23 passed; open: antenna, slack, clocks, electrical, sdc, constrained; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F7
+     - F8
+   * - Worst setup
+     - -0.078 ns (func and capture)
+     - -0.034 ns (func, 1 endpoint; capture, 2 endpoints)
+   * - Worst hold
+     - +0.019 ns
+     - +0.014 ns
+   * - Slew pins over at ss
+     - 104, worst 2.82 ns
+     - none
+   * - Capacitance pins over at ss
+     - 2
+     - 1: table 0's ``dout1[11]`` 28.2 fF against 27.56 fF
+   * - Clock-pin slew at tt
+     - 71 pins over 150 ps, worst 229.78 ps
+     - 52 pins over, worst 239.22 ps (the same leaf)
+   * - Antenna nets
+     - 1
+     - 1 (the same net14994 into table 2's ``din0[17]``)
+   * - Placed cells
+     - 62,792
+     - 62,856
+   * - Cell area
+     - 566,461 um2
+     - 566,889 um2
+   * - Wire
+     - 2,990,620 um
+     - 2,986,942 um, 441,042 vias
+   * - Power in the workload
+     - 125.9 mW
+     - 125.9 mW, 28.9 mW of it clock
+
+No group fails; every miss stands under a pending row with F8's figures.
+DRC, LVS, routing, crossings, IR drop (0.41%), power, equivalence, gatesim,
+coverage and mutants pass. The setup miss is the path of F7: it launches
+0.60 ns later than it captures (clock network 5.382 against 4.782 ns) and
+passes 25 cells inside target 3, among them a ``nor2_4`` at 1.03 ns of
+slew (our timing of E13 on its own extraction).
+
+Our clock report on F8 (``make signoff``): every skew target is met at ss
+and ff in every mode (at ss clk_dsp 0.271 ns, clk_smp 0.217, clk_fab 0.073,
+``scan_clk`` in shift 0.342); insertion at ss is 5.540 and 5.232 ns in func
+and 6.144 and 5.798 ns in capture, against 3.5 ns; at ff 1.92 to 2.24 ns.
+The other own checks of ``make signoff`` passed; the target exits non-zero
+on the sign-off verdict and the insertion figures.
+
+Clock-pin slew, read on F7 with sign-off's tt extraction in a scratch
+session: 6 of the 71 pins are on the leaf ``clknet_4_1__leaf_clock_tap_dsp_7_clock``
+(six registers 478 um apart), the other 65 on five async FIFO word leaves
+at 150 to 156 ps, each a ``clkbuf_16`` with 15 to 22 registers over 275 to
+320 um. The wide leaf was not split because it also held table 0's ``clk0``
+when the clock stage looked for wide leaves; the SRAM clock pins section
+then moved ``clk0`` to a buffer of its own, fed from the net ahead of the
+leaf. Commit ``c26b490`` keeps SRAM pins from blocking the split. Its clock
+stage, run alone on B4's placement, split 20 wide leaves (17 before) and
+left no register leaf over 400 um (1 before), at the same +0.07 ns of setup
+and +0.05 ns of hold. It has not been carried through routing. The FIFO
+word leaves are left as they are. A stray ``make image-routed`` after that
+commit started the clock stage again and was stopped within seconds; it
+overwrote B4's clock stage log, and ``cts.odb`` is B4's.
+
+.. image:: routed-f8.png
+   :width: 480
+
+The picture is F8's routed GDS, metals 1 to 4.
+
