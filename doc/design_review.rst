@@ -129,7 +129,8 @@ First review
        ``hrdata`` leaves, and 0.385 ns at the fast corner. Build B4's run F7 has
        0.332 ns at the slow corner and 0.197 ns at the fast corner (our clock
        report on sign-off's extraction), after a second leaf balance in the
-       shift ECO stage and the entry alignment: met. The delay line still has its two
+       shift ECO stage and the entry alignment: met; run F8, after the setup
+       stage, 0.342 and 0.217 ns: met. The delay line still has its two
        stages, and pads on each domain's ``scan_clk`` entry align the
        domains (row T2).
    * - R11
@@ -457,7 +458,9 @@ run C9 and our clock report.
        5.10 ns on clk_dsp and 5.37 ns on clk_smp at the slow corner, 1.90
        and 2.00 ns at the fast corner, with the leaf pads of build B3; run F7
        (build B4) 5.56 and 5.24 ns at the slow corner in func, 6.17 and
-       5.81 ns in capture, 2.06 and 1.92 ns at the fast corner.
+       5.81 ns in capture, 2.06 and 1.92 ns at the fast corner; run F8 5.54
+       and 5.23 ns in func, 6.14 and 5.80 ns in capture, 2.05 and 1.92 ns at
+       the fast corner.
    * - T2
      - In shift ``scan_clk`` runs 3 to 4 mm from the south edge to the
        controllers' scan muxes under the PLL pins, while ``clk_fab`` registers
@@ -471,7 +474,7 @@ run C9 and our clock report.
        C9 has 1.68 ns at the slow corner and 0.55 ns at the fast corner, and
        F6 1.040 and 0.385 ns, after the shift ECO stage aligned the domains
        again on extracted wires; run F7 (build B4) 0.332 and 0.197 ns,
-       met. The tree builder buffers ``scan_clk`` as one
+       met, and F8 0.342 and 0.217 ns, met. The tree builder buffers ``scan_clk`` as one
        net, and the delay line still has its two stages.
    * - T3
      - One pad for each 0.33 ns lacking leaves up to 0.16 ns in a branch, and
@@ -495,7 +498,8 @@ run C9 and our clock report.
        balances the leaves again in the shift ECO stage on extracted wires;
        run F7 has clk_dsp 0.277 ns, clk_smp 0.200 ns and clk_fab 0.074 ns at
        the slow corner and 0.128, 0.069 and 0.054 ns at the fast corner (our
-       clock report on sign-off's extraction), all met. The fast corner is not balanced on its own.
+       clock report on sign-off's extraction), all met; run F8 0.271, 0.217
+       and 0.073 ns at the slow corner, all met. The fast corner is not balanced on its own.
    * - T4
      - The trunk's across segment on met3 runs at the hub's height, near the
        middle table macro, and a hub at a domain's median can fall on a macro.
