@@ -34,17 +34,14 @@ set_input_delay {*}$tester -min 0.0 [get_ports -filter "direction == input" h*]
 set_output_delay {*}$tester -max 9.0 [get_ports -filter "direction == output" h*]
 set_output_delay {*}$tester -min 0.0 [get_ports -filter "direction == output" h*]
 
-# scan chains and test controls
-set_input_delay {*}$tester -max 20.0 [get_ports {scan_in* test_mode scan_en}]
-set_input_delay {*}$tester -min 0.0 [get_ports {scan_in* test_mode scan_en}]
-set_output_delay {*}$tester -max 20.0 [get_ports scan_out*]
-set_output_delay {*}$tester -min 0.0 [get_ports scan_out*]
-
+# scan ports
 # scan_en is low through capture, so scan_in reaches only scan inputs that are not selected, and
-# the tester reads scan_out only in shift. Their budgets stand against scan_clk, and the paths
-# to and from the PLL domains are not timed.
-set_false_path -from [get_ports scan_in*] -to [get_clocks {clk_dsp clk_smp}]
-set_false_path -from [get_clocks {clk_dsp clk_smp}] -to [get_ports scan_out*]
+# the tester strobes scan_out only in shift. As in functional mode, both are asynchronous ports
+# here, with a bound and no hold check. test_mode and scan_en are held by case analysis.
+set_max_delay 10 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 10 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 set fabric_clock scan_clk
 source constraints/crossings.sdc

@@ -11,13 +11,13 @@ max_delay_ns = 10
 
 [[timing.clock]]
 name = "clk_dsp"
-modes = ["func", "capture"]
+modes = ["func", "shift", "capture"]
 period_ns = 12.121
 uncertainty_ns = [0.05, 0.364]
 
 [[timing.clock]]
 name = "clk_smp"
-modes = ["func", "capture"]
+modes = ["func", "shift", "capture"]
 period_ns = 16.666
 uncertainty_ns = [0.05, 0.5]
 
@@ -59,9 +59,11 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
+# Every other port is held by the tester in shift. In capture the scan ports are idle and are
+# bounded as asynchronous ports, as in func.
 [[timing.port]]
 name = "*"
-modes = ["shift", "capture"]
+modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
@@ -76,6 +78,11 @@ top_supply_layer = "met5"
 
 [power]
 macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0, sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0 }
+
+# Outline at RTL freeze: 3225 x 2015.62 um, 45% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 6501000
 
 [[goal]]
 figure = "bench_dac_msps"
