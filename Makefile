@@ -48,8 +48,10 @@ export ECO_LAST
 YOSYS := yosys
 OPENROAD := openroad -no_init -exit
 LOG = $(BUILD_DIR)/logs
+# wall time of each stage, appended to logs/stage_times.txt
+STAGE_TIME = /usr/bin/time -f "$(notdir $@) %e s" -a -o $(LOG)/stage_times.txt
 
-.PHONY: all synth floorplan place cts hold route eco gds ci early signoff selftest selftest-clocks clock-report check-clock-controller check-fourstate check-scan-shift selftest-simulation check-placed check-modes check-floorplan check-supplies image image-routed clean
+.PHONY: all synth floorplan place cts hold route eco gds ci early signoff selftest selftest-clocks clock-report check-clock-controller check-fourstate check-record-reads check-scan-shift selftest-simulation check-placed check-modes check-floorplan check-supplies image image-routed clean
 .DELETE_ON_ERROR:
 
 all: $(BUILD_DIR)/final.gds
@@ -73,7 +75,7 @@ $(BUILD_DIR)/lib/%.lef: $(SRAM_DIR)/lef/%.lef | $(BUILD_DIR)/lib
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 $(BUILD_DIR)/synth.v: flow/synth.tcl $(RTL_FILES) | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	$(YOSYS) -c flow/synth.tcl > $(LOG)/synth.log 2>&1 || (tail -20 $(LOG)/synth.log; exit 1)
+	$(STAGE_TIME) $(YOSYS) -c flow/synth.tcl > $(LOG)/synth.log 2>&1 || (tail -20 $(LOG)/synth.log; exit 1)
 
 # stage N reads stage N-1's checkpoint
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v
@@ -98,18 +100,18 @@ $(BUILD_DIR)/eco_setup.odb: $(BUILD_DIR)/eco_capture.odb $(SDC_FILES) flow/long_
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(ECO_LAST).odb
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
-	klayout -zz -r flow/stream.py > $(LOG)/stream.log 2>&1 || (tail -20 $(LOG)/stream.log; exit 1)
+	$(STAGE_TIME) klayout -zz -r flow/stream.py > $(LOG)/stream.log 2>&1 || (tail -20 $(LOG)/stream.log; exit 1)
 
 # hold repair in each test mode, with that mode's constraints
 $(BUILD_DIR)/hold_%.odb: flow/hold.tcl flow/setup.tcl $(SRAM_FLOW_LIBS) $(SRAM_LEFS) | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	HOLD_MODE=$* $(OPENROAD) flow/hold.tcl > $(LOG)/hold_$*.log 2>&1 || (tail -20 $(LOG)/hold_$*.log; exit 1)
+	HOLD_MODE=$* $(STAGE_TIME) $(OPENROAD) flow/hold.tcl > $(LOG)/hold_$*.log 2>&1 || (tail -20 $(LOG)/hold_$*.log; exit 1)
 
 # hold on the routed database in each mode, with that mode's constraints
 $(BUILD_DIR)/eco_%.odb: flow/eco.tcl flow/setup.tcl $(SRAM_FLOW_LIBS) $(SRAM_LEFS) | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	ECO_MODE=$* $(OPENROAD) flow/eco.tcl > $(LOG)/eco_$*.log 2>&1 || (tail -20 $(LOG)/eco_$*.log; exit 1)
+	ECO_MODE=$* ECO_LOG=$(LOG)/eco_$*.log $(STAGE_TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/eco_$*.log 2>&1 || (tail -20 $(LOG)/eco_$*.log; exit 1)
 
 $(BUILD_DIR)/%.odb: flow/%.tcl flow/setup.tcl $(SRAM_FLOW_LIBS) $(SRAM_LEFS) | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	$(OPENROAD) flow/$*.tcl > $(LOG)/$*.log 2>&1 || (tail -20 $(LOG)/$*.log; exit 1)
+	$(STAGE_TIME) $(OPENROAD) flow/$*.tcl > $(LOG)/$*.log 2>&1 || (tail -20 $(LOG)/$*.log; exit 1)
 
 # checks
 # ci runs the flow through global placement and stops on an unconstrained endpoint, a constraint
@@ -192,14 +194,14 @@ selftest-clocks: $(CLOCK_DB) $(SRAM_FLOW_LIBS)
 SIGNOFF_ARGS ?=
 signoff: $(BUILD_DIR)/final.gds $(SRAM_FLOW_LIBS)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff > $(LOG)/signoff.log 2>&1 || status=1; \
+	$(STAGE_TIME) signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff > $(LOG)/signoff.log 2>&1 || status=1; \
 	tail -1 $(LOG)/signoff.log; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/chains.odb EXPECT_CHAINS=1 || { echo "check-floorplan failed"; status=1; }; \
 	for check in check-supplies check-modes; do \
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD_DIR)/final.odb || { echo "$$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF_DIR=$(BUILD_DIR)/signoff/parasitics || { echo "clock-report failed"; status=1; }; \
-	for check in check-scan-shift check-fourstate check-clock-controller selftest selftest-clocks selftest-simulation; do \
+	for check in check-scan-shift check-fourstate check-clock-controller check-record-reads selftest selftest-clocks selftest-simulation; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -220,6 +222,9 @@ check-clock-controller:
 check-fourstate:
 	python3 tests/fourstate/run.py --work $(TEST_DIR)/fourstate
 
+check-record-reads:
+	python3 tests/record_reads/run.py --work $(TEST_DIR)/record_reads
+
 check-scan-shift:
 	python3 tests/scan_shift/run.py $(NETLIST) --chains $(BUILD_DIR)/reports/chains.txt --work $(TEST_DIR)/scan_shift
 
@@ -236,6 +241,8 @@ image: $(BUILD_DIR)/$(IMAGE_STAGE).odb
 image-routed: $(BUILD_DIR)/final.gds
 	IMAGE_GDS=$< IMAGE_PNG=$(BUILD_DIR)/reports/final_routed.png klayout -zz -r flow/image_routed.py > $(LOG)/image_routed.log 2>&1 \
 	  || (tail -5 $(LOG)/image_routed.log; exit 1)
+
+include flow/views.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

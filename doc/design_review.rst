@@ -232,8 +232,11 @@ Second reading
      - Reset assertion is synchronized too. The synchronized request blocks
        crossing updates and RAM selects first, and the registers reset only
        after the far ends acknowledge. Test mode keeps the direct path.
-     - not covered yet. Zero-delay simulation cannot show it, and no check of
-       the order of blocking, acknowledge and reset exists yet.
+     - sign-off's crossings check, which holds each reset port to the
+       two-flop port synchronizer of its reset controller (passed in run F8).
+       The order of blocking, acknowledge and reset is not covered yet.
+       Zero-delay simulation at the ports cannot show it, and no test of the
+       reset controller at its own ports exists yet.
 
 Review of the changed plan
 --------------------------
@@ -301,8 +304,12 @@ Review of the changed plan
      - After a reset capture waits for the gate to be low and the DAC to run.
      - bench runs ``reset_smp`` and ``reset_dsp`` each release one reset while
        the gate is high and check that the rest of the pulse is not recorded.
-       In every run the first gate rise after a release comes microseconds
-       after the DAC's first word, so the early pulse is not covered yet.
+       Run ``reset_smp`` then raises the gate about two ``clk_smp`` cycles
+       before the DAC's first word after a release, timed from the release
+       before it, and requires that pulse to be ignored. The run failed on
+       the RTL until capture also waited for the DAC (``dac_running`` from
+       the DAC interface): it took the pulse with ``s_start`` 0 and its
+       echoes played (target 0's from DAC word 150). It passes since.
    * - C6
      - A waiting echo could begin while another still played, with no stated
        outcome.
@@ -334,17 +341,19 @@ Review of the changed plan
      - ``hreadyout`` is low while the front end is in reset or its handshake,
        so the access waits and is then taken.
      - bench run ``reset_fab``. After each of its resets
-       an ID read must return the ID. The bench places that read on the bus
-       only once ``hreadyout`` is high, at the ninth ``clk_fab`` edge after the
-       release, so a transfer placed in the first cycle while ``hreadyout`` is
-       low is not covered yet.
+       an ID read must return the ID. After two more resets the bench places a
+       write and then a read of a DELAY register on the bus in the first
+       ``clk_fab`` cycle after the release, while ``hreadyout`` is low, and
+       holds each until the slave takes it. Both must end OKAY, and the read
+       must return the value written.
    * - C10
      - A zero lag product gave f = 18183 rather than 0.
      - minor
      - A zero product is detected ahead of the CORDIC.
-     - model test ``test_silent_product_gives_zero``. No test pulse has a zero
-       sample, so bench run ``records`` never forms a zero product and the
-       RTL's zero detection is not covered yet.
+     - model test ``test_silent_product_gives_zero``, and bench run
+       ``records``, which sends the 64-sample pulse with samples 20 and 41 at
+       zero. FIT_START and FIT_SLOPE must equal the reference model's fit of
+       that pulse, in which its four zero lag products count as frequency 0.
    * - C11
      - The echo's d + 1 timing was ambiguous by one sample.
      - minor
@@ -378,16 +387,19 @@ Review of the changed plan
        length.
      - model test ``test_window_start_wraps_with_index`` holds the start
        comparison across the index wrap, and bench run ``registers`` checks
-       that a DELAY of 5 reads back as written. No test plays an echo whose
-       start has passed, so the late echo is not covered yet.
+       that a DELAY of 5 reads back as written. Bench run ``targets`` then
+       plays a pulse with target 1 at a DELAY of 5. Its echo must begin less
+       than 128 words after the pulse start (95 in the run) and play all N
+       samples, each DAC word checked.
    * - C15
      - UNDERRUN_COUNT kept its value through ``rst_dsp_n`` against its stated
        reset value.
      - minor
      - The register map says it is cleared by ``rst_smp_n`` only.
-     - not covered yet. Bench run ``reset_dsp`` reads UNDERRUN_COUNT as 0 after
-       ``rst_dsp_n``, but no run makes an underrun, so the count is 0 before
-       every reset.
+     - bench run ``reset_dsp``, which stops ``clk_dsp`` for 80 ``clk_smp``
+       cycles before its first ``rst_dsp_n`` (59 underruns). UNDERRUN_COUNT
+       must give that count after each ``rst_dsp_n`` of the run, and 0 after
+       the ``rst_smp_n`` that overlaps the last one.
    * - C16
      - The ``clk_fab`` to ``clk_smp`` handshake served nothing.
      - minor

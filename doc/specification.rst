@@ -284,7 +284,10 @@ Sample n of bank b is word n mod 512 of macro ``u_record_b<b>_<n/512>``. Both
 macros return read data about 0.5 ns after the falling clock edge, and only a
 typical Liberty view exists, so their timing carries a 10% derate and figures
 that rest on it are estimates. Every read is captured by a register at the
-macro face with no logic in between.
+macro face with no logic in between. Each host read of a record that the record
+store accepts selects one record macro's port 1 for exactly one cycle, and no
+other host access or idle cycle selects one. Extra reads would show at no port,
+but they would cost read power.
 
 A host table write goes to all three tables in one cycle in which no target
 reads any table. The combiner issues at most 60 of every 82.5 cycles on average,

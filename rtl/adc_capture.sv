@@ -14,6 +14,7 @@ module adc_capture
   input  logic [11:0]                            adc_q,
   input  logic                                   adc_gate,
   input  logic [INDEX_WIDTH-1:0]                 read_count,
+  input  logic                                   dac_running,
   output logic                                   record_write,
   output logic                                   record_bank,
   output logic [RECORD_ADDRESS_WIDTH-1:0]        record_address,
@@ -143,7 +144,7 @@ module adc_capture
       truncated <= 1'b0;
       sample_count <= '0;
     end else begin
-      gate_blocked <= abandon | (gate_blocked & gate);
+      gate_blocked <= abandon | (gate_blocked & (gate | ~dac_running));
 
       if (start | sample) begin
         if (!at_capacity) begin

@@ -10,6 +10,7 @@ module dac_output
   input  logic [FIFO_WIDTH-1:0]  fifo_data,
   output logic                   fifo_read,
   output logic [INDEX_WIDTH-1:0] read_count,
+  output logic                   running,
   output logic [DAC_WIDTH-1:0]   dac_i,
   output logic [DAC_WIDTH-1:0]   dac_q,
   output logic                   dac_valid,
@@ -19,7 +20,6 @@ module dac_output
   // read control
   // We wait for the first word after a reset or a clear and then read every
   // cycle, so read_count is the DAC's sample index.
-  logic running;
   logic underrun;
 
   assign fifo_read = ~fifo_empty & ~crossing_hold & ~clear;

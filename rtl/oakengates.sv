@@ -131,6 +131,7 @@ module oakengates
 
   // capture to estimator
   logic [INDEX_WIDTH-1:0]         read_count;
+  logic                           dac_running;
   logic                           record_write;
   logic                           record_write_bank;
   logic [RECORD_ADDRESS_WIDTH-1:0] record_write_address;
@@ -155,6 +156,7 @@ module oakengates
     .adc_q           (adc_q),
     .adc_gate        (adc_gate),
     .read_count      (read_count),
+    .dac_running     (dac_running),
     .record_write    (record_write),
     .record_bank     (record_write_bank),
     .record_address  (record_write_address),
@@ -441,6 +443,7 @@ module oakengates
     .fifo_data     (fifo_read_data),
     .fifo_read     (fifo_read),
     .read_count    (read_count),
+    .running       (dac_running),
     .dac_i         (dac_i),
     .dac_q         (dac_q),
     .dac_valid     (dac_valid),

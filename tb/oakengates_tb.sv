@@ -272,6 +272,12 @@ module oakengates_tb;
   localparam logic [31:0] REDUCED_START = 32'hDDDD_B513;
   localparam logic [31:0] REDUCED_SLOPE = 32'h0111_1332;
 
+  // The 64-sample pulse with samples 20 and 41 at zero, with its fit from the
+  // reference model. Each zero sample makes two zero lag products, which the
+  // estimator must count as frequency 0.
+  localparam logic [31:0] SILENT_START = 32'hDEB7_5F09;
+  localparam logic [31:0] SILENT_SLOPE = 32'h010B_2BFE;
+
   function automatic logic [23:0] reduced_sample(logic [23:0] sample);
     int i;
     int q;
@@ -309,15 +315,17 @@ module oakengates_tb;
   // cycle clear of the edge the slave uses.
   task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output response_t response,
-                              input logic [2:0] size = 3'd2, input logic [1:0] trans = 2'b10);
+                              input logic [2:0] size = 3'd2, input logic [1:0] trans = 2'b10,
+                              input bit at_once = 1'b0);
     int waits;
     bit error_first;
 
     bus_acquire();
     rdata = 32'h0000_0000;
-    @(negedge clk_fab);
+    if (!at_once)
+      @(negedge clk_fab);
     waits = 0;
-    while (!hreadyout && rst_fab_n) begin
+    while (!hreadyout && rst_fab_n && !at_once) begin
       @(negedge clk_fab);
       waits++;
       if (waits > transfer_limit) begin
@@ -334,6 +342,21 @@ module oakengates_tb;
     haddr = address;
     hwrite = write;
     hsize = size;
+
+    // A transfer placed while hreadyout is low is held until the slave takes it.
+    waits = 0;
+    while (!hreadyout && at_once) begin
+      @(negedge clk_fab);
+      waits++;
+      if (waits > transfer_limit) begin
+        fail($sformatf("transfer at 0x%04h placed at once is never taken", address));
+        response = RESP_HANG;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        bus_busy = 1'b0;
+        return;
+      end
+    end
     @(negedge clk_fab);
 
     // data phase
@@ -455,6 +478,8 @@ module oakengates_tb;
     int          gain_state;
     logic [31:0] doppler;
     bit          enabled;
+    bit          late;
+    longint      latest;
   } echo_t;
 
   typedef struct {
@@ -635,6 +660,44 @@ module oakengates_tb;
       echo_samples_seen[t] = 0;
   end
 
+  // A late echo begins at the first issued sample after its start reaches the
+  // target, which no port shows. We therefore start it at the first word that it
+  // explains, and that word must come before the least delay has passed.
+  function automatic void try_late_start(int t, longint w, logic [13:0] seen_i, logic [13:0] seen_q);
+    echo_t       saved_echo;
+    bit          saved_valid;
+    logic [31:0] saved_step;
+    int          expected_i;
+    int          expected_q;
+    bit          covered;
+
+    saved_echo = active_echo[t];
+    saved_valid = active_valid[t];
+    saved_step = doppler_step[t];
+    active_echo[t] = next_echo[t];
+    active_echo[t].start = w;
+    active_echo[t].enabled = enable_shadow[t];
+    active_valid[t] = 1'b1;
+    doppler_step[t] = next_echo[t].doppler;
+    expected_word(w, 1'b0, expected_i, expected_q, covered);
+    if (!enable_shadow[t] || (int'($signed(seen_i)) == expected_i && int'($signed(seen_q)) == expected_q)) begin
+      next_valid[t] = 1'b0;
+      if (enable_shadow[t]) begin
+        echoes_begun[t]++;
+        echo_first_word[t] = w;
+      end
+      return;
+    end
+
+    active_echo[t] = saved_echo;
+    active_valid[t] = saved_valid;
+    doppler_step[t] = saved_step;
+    if (w >= next_echo[t].latest) begin
+      fail($sformatf("target %0d late echo due from %0d has not begun by word %0d", t, next_echo[t].start, w));
+      next_valid[t] = 1'b0;
+    end
+  endfunction
+
   function automatic void check_word(logic [13:0] seen_i, logic [13:0] seen_q);
     longint w;
     int expected_i;
@@ -652,7 +715,9 @@ module oakengates_tb;
     for (int t = 0; t < MAX_TARGETS; t++) begin
       if (active_valid[t] && w >= active_echo[t].start + longint'(active_echo[t].length))
         active_valid[t] = 1'b0;
-      if (next_valid[t] && next_echo[t].start < w) begin
+      if (next_valid[t] && next_echo[t].late && next_echo[t].start <= w)
+        try_late_start(t, w, seen_i, seen_q);
+      if (next_valid[t] && !next_echo[t].late && next_echo[t].start < w) begin
         fail($sformatf("target %0d echo at %0d was queued after its start", t, next_echo[t].start));
         next_valid[t] = 1'b0;
       end
@@ -743,6 +808,9 @@ module oakengates_tb;
   int      pulse_number = 0;
   int      pulses_accepted = 0;
   longint  last_start_index = 0;
+  bit      pulse_ignored = 1'b0;
+  realtime release_time = 0.0;
+  realtime restart_time = 0.0;
 
   always @(posedge clk_smp)
     gate_seen <= adc_gate;
@@ -771,6 +839,8 @@ module oakengates_tb;
       end
       next_echo[t].doppler = doppler_shadow[t];
       next_echo[t].enabled = 1'b1;
+      next_echo[t].late = delay_shadow[t] < 16'd128;
+      next_echo[t].latest = pulse_start_index + 128;
       next_valid[t] = 1'b1;
     end
   endfunction
@@ -786,6 +856,7 @@ module oakengates_tb;
         end
         stream_running = 1'b1;
         stream_count++;
+        restart_time = $realtime;
         reset_window = 1'b0;
         word_index = 0;
       end
@@ -810,13 +881,15 @@ module oakengates_tb;
     end
 
     // pulse edges, as the capture unit samples adc_gate
+    // After a reset capture ignores a gate that rises before the DAC's first word.
     if (gate_seen && !gate_before) begin
       pulse_start_index = stream_running ? word_index : 0;
+      pulse_ignored = !stream_running;
       gate_samples = 1;
     end else if (gate_seen) begin
       gate_samples++;
     end
-    if (gate_seen && gate_samples == 64 && !reset_window)
+    if (gate_seen && gate_samples == 64 && !reset_window && !pulse_ignored)
       accept_pulse();
     gate_before = gate_seen;
   endfunction
@@ -837,7 +910,8 @@ module oakengates_tb;
   // ADC pulses
   bit adc_busy = 1'b0;
 
-  task automatic send_pulse(int length, bit recorded = 1'b1, bit release_gate = 1'b1, bit reduced = 1'b0);
+  task automatic send_pulse(int length, bit recorded = 1'b1, bit release_gate = 1'b1, bit reduced = 1'b0,
+                            bit silent = 1'b0);
     logic [23:0] sample;
     realtime end_time;
     int record_length;
@@ -850,6 +924,8 @@ module oakengates_tb;
       sample = pulse_sample(length, n);
       if (reduced)
         sample = reduced_sample(sample);
+      if (silent && (n == 20 || n == 41))
+        sample = '0;
       adc_gate = 1'b1;
       adc_i = sample[11:0];
       adc_q = sample[23:12];
@@ -864,8 +940,8 @@ module oakengates_tb;
     if (length >= 64 && recorded) begin
       record_length = length > 1536 ? 1536 : length;
       fit.length = record_length;
-      fit.f0 = reduced ? REDUCED_START : fits_file[3 * fit_line(length) + 1];
-      fit.slope = reduced ? REDUCED_SLOPE : fits_file[3 * fit_line(length) + 2];
+      fit.f0 = reduced ? REDUCED_START : silent ? SILENT_START : fits_file[3 * fit_line(length) + 1];
+      fit.slope = reduced ? REDUCED_SLOPE : silent ? SILENT_SLOPE : fits_file[3 * fit_line(length) + 2];
       fit.due = end_time + SMP_PERIOD_NS / 2.0 + real'(record_length + FIT_BOUND + 1) * dsp_period_ns;
       pending_fits.push_back(fit);
       entry.pulse_length = length;
@@ -992,6 +1068,7 @@ module oakengates_tb;
       default: rst_fab_n = 1'b1;
     endcase
     reset_released = 1'b1;
+    release_time = $realtime;
   endtask
 
   // an access in the first clk_fab cycle after a release
@@ -1206,6 +1283,12 @@ module oakengates_tb;
     send_pulse(64, 1'b1, 1'b1, 1'b1);
     check_fit();
     wait_smp(600);
+
+    // two silent samples, whose four zero lag products must count as frequency 0
+    send_pulse(64, 1'b1, 1'b1, 1'b0, 1'b1);
+    check_fit();
+    wait_smp(600);
+    $display("C10 covered: a 64-sample pulse with two zero samples was fitted as the reference model fits it");
 
     both_banks_ready();
   endtask
@@ -1908,6 +1991,19 @@ module oakengates_tb;
     expect_equal("echoes of target 1", echoes_begun[1], 2);
     expect_equal("echoes of target 0", echoes_begun[0], 4);
     $display("R4 covered: target 1 programmed and enabled after the fit played its first echo with that fit (N = 1001)");
+
+    // a DELAY of 5 has passed when the start arrives, so the echo begins at once at full length
+    program_target(1, 5, 58000, 32'd0);
+    send_pulse(256);
+    check_fit();
+    wait_smp(600);
+    expect_equal("echoes of target 1 after its DELAY of 5", echoes_begun[1], 3);
+    checks++;
+    if (echo_first_word[1] - last_start_index < 5 || echo_first_word[1] - last_start_index >= 128)
+      fail($sformatf("late echo of target 1 began %0d words after its pulse start",
+                     echo_first_word[1] - last_start_index));
+    $display("C14 covered: with a DELAY of 5 the echo began %0d words after its pulse start and played its %0d samples",
+             echo_first_word[1] - last_start_index, active_echo[1].length);
     $display("%t  checked %0d DAC words with %0d targets enabled", $realtime, words_checked,
              $countones(enable_shadow) - 1);
   endtask
@@ -1983,6 +2079,7 @@ module oakengates_tb;
     logic [31:0] data;
     int begun [MAX_TARGETS];
     longint quiet_words;
+    int restart_cycles;
 
     power_on();
     load_table();
@@ -2101,6 +2198,34 @@ module oakengates_tb;
     expect_register(UNDERRUN_COUNT, 32'd0, "UNDERRUN_COUNT after rst_smp_n with the start toggle at one");
     $display("C1 covered: rst_smp_n with the start toggle at one and echoes playing and waiting: %0d quiet DAC words, then the next pulse fitted and echoed at its delay",
              quiet_words);
+
+    // A gate that rises about two cycles before the DAC's first word after a release
+    // must be ignored. The last reset gives the time from release to that word.
+    restart_cycles = int'((restart_time - release_time) / SMP_PERIOD_NS);
+    checks++;
+    if (restart_cycles < 4 || restart_cycles > 100)
+      fail($sformatf("DAC's first word %0d clk_smp cycles after rst_smp_n", restart_cycles));
+    streams = stream_count;
+    begun = echoes_begun;
+    pulse_reset("smp");
+    wait_smp(restart_cycles - 3);
+    send_pulse(256, 1'b0);
+    expect_restart(streams, "smp");
+    checks++;
+    if (restart_time < release_time || restart_time < $realtime - 256.0 * SMP_PERIOD_NS)
+      fail("DAC's first word after rst_smp_n did not come during the early pulse");
+    wait_smp(700);
+    expect_register(PULSE_COUNT, 32'(pulses_accepted), "PULSE_COUNT after a gate rise before the DAC's first word");
+    expect_register(FIT_COUNT, 32'(fits_expected), "FIT_COUNT after a gate rise before the DAC's first word");
+    for (int t = 0; t < 3; t++)
+      expect_equal($sformatf("echoes of target %0d after a gate rise before the DAC's first word", t),
+                   echoes_begun[t], begun[t]);
+    send_pulse(256);
+    check_fit();
+    wait_smp(700);
+    expect_equal("echoes of target 2 after the ignored pulse", echoes_begun[2], begun[2] + 1);
+    $display("C5 covered: a gate rising %0d clk_smp cycles after rst_smp_n, before the DAC's first word, was ignored",
+             restart_cycles - 2);
     $display("%t  checked %0d DAC words across four rst_smp_n resets", $realtime, words_checked);
   endtask
 
@@ -2119,6 +2244,7 @@ module oakengates_tb;
     int first_bank;
     int second_bank;
     int begun [MAX_TARGETS];
+    int underruns;
 
     power_on();
     load_table();
@@ -2128,7 +2254,20 @@ module oakengates_tb;
 
     send_pulse(256);
     check_fit();
-    wait_smp(700 - 257);
+
+    // underruns while clk_dsp stops, which only rst_smp_n clears
+    underruns_allowed = 1'b1;
+    dsp_clock_held = 1'b1;
+    wait_smp(80);
+    dsp_clock_held = 1'b0;
+    wait_smp(40);
+    underruns_allowed = 1'b0;
+    underruns = underruns_allowed_seen;
+    checks++;
+    if (underruns == 0)
+      fail("no DAC underrun while clk_dsp was held");
+    expect_register(UNDERRUN_COUNT, 32'(underruns), "UNDERRUN_COUNT after clk_dsp was held");
+    wait_smp(700 - 257 - 120);
     send_pulse(1000);
     wait_smp(200);
 
@@ -2147,7 +2286,7 @@ module oakengates_tb;
     expect_register(gain_address(3), 32'd0, "GAIN(3) after rst_dsp_n");
     expect_register(FIT_START, 32'd0, "FIT_START after rst_dsp_n");
     expect_register(STATUS, 32'd0, "STATUS after rst_dsp_n");
-    expect_register(UNDERRUN_COUNT, 32'd0, "UNDERRUN_COUNT after rst_dsp_n");
+    expect_register(UNDERRUN_COUNT, 32'(underruns), "UNDERRUN_COUNT after rst_dsp_n");
     expect_register(table_address(77), table_file[77], "TABLE(77) kept through rst_dsp_n");
 
     // the table is kept, the targets are programmed again
@@ -2209,7 +2348,7 @@ module oakengates_tb;
     send_pulse(64);
     check_fit();
     wait_smp(500);
-    expect_register(UNDERRUN_COUNT, 32'd0, "UNDERRUN_COUNT at the end");
+    expect_register(UNDERRUN_COUNT, 32'(underruns), "UNDERRUN_COUNT at the end");
     $display("R8 covered: rst_dsp_n during estimation, in a record and with the free toggles at one: no fit or record from reset values");
     $display("%t  checked %0d DAC words across three rst_dsp_n resets", $realtime, words_checked);
 
@@ -2269,7 +2408,7 @@ module oakengates_tb;
     expect_register(DROP_COUNT, 32'd0, "DROP_COUNT after two resets during estimation");
     expect_register(PULSE_COUNT, 32'(pulses_accepted), "PULSE_COUNT after two resets during estimation");
     expect_register(FIT_COUNT, 32'(fits_expected), "FIT_COUNT after two resets during estimation");
-    expect_register(UNDERRUN_COUNT, 32'd0, "UNDERRUN_COUNT after two resets during estimation");
+    expect_register(UNDERRUN_COUNT, 32'(underruns), "UNDERRUN_COUNT after two resets during estimation");
     $display("S1 covered: rst_dsp_n during estimation of bank %0d and then of bank %0d, after which pulses on both banks were recorded and fitted",
              first_bank, second_bank);
 
@@ -2330,6 +2469,8 @@ module oakengates_tb;
     expect_register(PULSE_COUNT, 32'd0, "PULSE_COUNT after overlapping resets");
     expect_register(TARGET_ENABLE, 32'd0, "TARGET_ENABLE after overlapping resets");
     expect_register(UNDERRUN_COUNT, 32'd0, "UNDERRUN_COUNT after overlapping resets");
+    $display("C15 covered: UNDERRUN_COUNT kept %0d underruns through every rst_dsp_n of the run and was cleared by rst_smp_n",
+             underruns);
     expect_register(table_address(200), table_file[200], "TABLE(200) kept through overlapping resets");
 
     // pulses fitted and echoed after both releases
@@ -2430,6 +2571,23 @@ module oakengates_tb;
     @(negedge clk_fab);
     first_access("fab");
     expect_register(delay_address(spare), old_value, "DELAY(spare) after a transfer begun in rst_fab_n");
+
+    // a write and then a read placed on the bus in the first cycle after a release
+    // wait while hreadyout is low and are then taken
+    rst_fab_n = 1'b0;
+    wait_ns(400.0);
+    @(negedge clk_fab);
+    rst_fab_n = 1'b1;
+    ahb_transfer(1'b1, delay_address(spare), 32'h0000_0777, data, response, 3'd2, 2'b10, 1'b1);
+    expect_equal("write placed in the first cycle after rst_fab_n answered", response, RESP_OKAY);
+    rst_fab_n = 1'b0;
+    wait_ns(400.0);
+    @(negedge clk_fab);
+    rst_fab_n = 1'b1;
+    ahb_transfer(1'b0, delay_address(spare), 32'h0, data, response, 3'd2, 2'b10, 1'b1);
+    expect_equal("read placed in the first cycle after rst_fab_n answered", response, RESP_OKAY);
+    expect_equal("DELAY(spare) read in the first cycle after rst_fab_n", data, 32'h0000_0777);
+    old_value = 32'h0000_0777;
 
     // reads in flight
     for (int k = 0; k < 16; k += 3) begin

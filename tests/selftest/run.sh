@@ -34,6 +34,13 @@ expect fail fourstate_dac_reads_empty '^dac_i=x+ dac_q=x+ at .* after power-on' 
   python3 tests/fourstate/run.py --replace rtl/dac_output.sv=tests/selftest/dac_output_reads_empty.sv \
     --work "$work/fourstate"
 
+# host registers that read a record macro in every state
+sed 's/act && state == STATE_RECORD && !record_blocked/act \&\& !record_blocked/' rtl/host_registers.sv \
+  > "$work/host_registers_every_state.sv"
+expect fail record_reads_every_state 'made [0-9]+ record macro reads' \
+  python3 tests/record_reads/run.py --replace rtl/host_registers.sv="$work/host_registers_every_state.sv" \
+    --work "$work/record_reads"
+
 # toy chains: sound, one scan enable tied low, one flop left out of the list
 for fault in none scan_enable chain_file; do
   python3 tests/selftest/toy_chains.py --fault "$fault" "$work/toy_$fault.v" "$work/toy_${fault}_chains.txt"
