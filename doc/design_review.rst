@@ -472,7 +472,11 @@ run C9 and our clock report.
        (build B4) 5.56 and 5.24 ns at the slow corner in func, 6.17 and
        5.81 ns in capture, 2.06 and 1.92 ns at the fast corner; run F8 5.54
        and 5.23 ns in func, 6.14 and 5.80 ns in capture, 2.05 and 1.92 ns at
-       the fast corner.
+       the fast corner The stage budget of the clock structure section
+       and its trials at the clock stage on B4's placement (run record
+       clock-stages) took the worst of func and capture from 5.98 ns (B4's
+       clock stage) to 5.39 ns in trial C20 on the placement estimate; not
+       met.
    * - T2
      - In shift ``scan_clk`` runs 3 to 4 mm from the south edge to the
        controllers' scan muxes under the PLL pins, while ``clk_fab`` registers
@@ -671,3 +675,99 @@ slew rule at their clock pins, the input transition at the clock pins, where
 hubs, taps and clones go when a centroid lands on a macro, the channel of a
 trunk's horizontal leg, the bin grid's origin, the pads a round may add, and
 what follows three shift rounds that do not converge.
+
+Review of the clock stage budget
+--------------------------------
+
+The clock structure section was reviewed again once it planned the tree by
+stages against a budget of 3.5 ns, by working the latest register of each PLL
+clock through the budget. The fixes in the table were tried at the clock stage
+on build B4's placement (trials C17 to C20, run record clock-stages). None of
+them met the budget, so insertion stays open (row T1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V11
+     - Hub to tap is two stages, a hub buffer and the tap, and B4's lightest
+       clkbuf_16 took 0.44 ns, so the 0.7 ns row cannot be met. ``clk_smp``
+       runs from the ADC at the west edge to the DAC at the east edge, so one
+       of its taps is at least 1.3 mm from any hub.
+     - critical
+     - Budget the row from measured stage delays, and take a stage out
+       elsewhere.
+     - trial C20: 0.54 and 0.74 ns for the hub buffer, then 0.52 and 1.00 ns
+       for the tap. Not met.
+   * - V12
+     - The ungated path had no row of its own, and its leaf tree was two
+       levels below the tap (1.27 ns in B4). The latest ``clk_smp`` register
+       is always ungated, at about 4.2 ns on the budget's other rows.
+     - critical
+     - One leaf level below every tap, in clusters of at most 24 registers
+       and one buffer at each macro clock pin.
+     - trials C19 and C20: the leaf takes 0.47 ns, but the tap that drives a
+       600 um bin of leaves takes up to 1.00 ns. Not met.
+   * - V13
+     - The B4 column did not add up: 5.57 ns of rows against 5.74 ns for
+       ``clk_dsp``, because the tap stage ahead of the gate had no row.
+     - major
+     - A row for the tap or gate tap, and each column taken from one traced
+       path per clock.
+     - the table in the specification's clock structure section, traced on
+       C20.
+   * - V14
+     - The budget has no margin. The requirement is at ss with the 5% derate
+       (3.5 ns is 3.33 ns before it), and the routed balance adds the
+       branches' detours to the latest branch.
+     - major
+     - Meet about 3.2 ns on the clock stage's placement estimate.
+     - not met; C20 is at 5.39 ns.
+   * - V15
+     - "Repeaters at most 2 mm apart, so that each drives at most 0.3 pF" is
+       false: 2 mm of met3 is about 0.43 pF.
+     - major
+     - The text now gives 0.43 pF. Trial C17 spaced them 700 um apart, which
+       made the trunk slower (1.83 ns against 1.29 ns over 1.7 mm), because
+       each clkbuf_16 takes 0.4 ns even lightly loaded.
+     - trials C17 and C18
+   * - V16
+     - One hub buffer for each tap and gate tap put 38 clkbuf_16 inputs on the
+       trunk's last repeater.
+     - major
+     - One hub buffer for the taps and gate taps of each bin.
+     - trial C19 took 0.83 ns on that repeater, C20 0.59 ns.
+   * - V17
+     - Rounding down a quarter pad can still pass the latest branch: a lack of
+       0.58 ns gives two pads of 0.33 ns, and chains come out slower than
+       single pads.
+     - major
+     - Not changed yet. A fixed branch target and a count against the slowest
+       measured pad would stop it.
+     - C20's latest ``clk_dsp`` register is on a branch with three pads.
+       Not covered yet.
+   * - V18
+     - The shift alignment brings the domains' centres within one pad
+       (0.22 ns), so the combined spread can reach 0.82 ns.
+     - major
+     - Not changed. The shift ECO stage aligns on the routed wires, and the
+       clock report holds every ``scan_clk`` register to 0.6 ns.
+     - our clock report in shift (F8: 0.342 ns at ss).
+   * - V19
+     - With no port buffer the controller's flops sit at about 0 ns, about
+       2.9 ns from their domain.
+     - minor
+     - none needed: the clock report lists the controller's flops apart, as
+       row V10 asks.
+     - the clock report on C17 to C20, whose skews pass.
+   * - V20
+     - A clkbuf_8 at the SRAM clock pin leaves the wire to the macro on the
+       leaf net, which is what slowed the leaf.
+     - minor
+     - Each macro clock pin now has a leaf of its own from its tap.
+     - trial C20: 0.47 ns from that leaf to ``u_record_b0_0`` clk0.

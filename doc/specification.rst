@@ -601,28 +601,104 @@ Clock structure
 ---------------
 
 The insertion limit of 3.5 ns from the PLL pin includes the clock controller,
-and both PLL clocks must reach the far west of a 3.2 mm die. We budget 0.8 ns
-for the controller, 1.4 ns for a trunk and 1.1 ns for the leaf trees, so the
-stock tree builder alone is not enough. Its trial runs also hung every clock
-gate below a leaf buffer, which left gated registers up to 2.9 ns behind the
-rest of their domain.
+and both PLL clocks must reach the far west of a 3.2 mm die. A clock buffer is
+slow at the slow corner, and its delay follows its load and its input edge more
+than the wire's own delay. At the clock stage of build B4 a clkbuf_16 took
+0.44 ns with 0.13 pF of load and a 0.22 ns input edge, 0.50 ns with 0.28 pF and
+0.86 ns with 0.7 pF, where its 1.05 ns output edge then slowed the next buffer
+to 0.61 ns. We therefore plan the tree by stages. The budget below counts each
+stage of the latest register's clock path in capture, where the controller's
+gate and scan mux lie on the path, at the slow corner on the placement estimate
+of the clock stage. The last column is the best trial of this structure so
+far, C20 on build B4's placement (run record clock-stages), at each clock's
+latest register in capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Build B4 (ns)
+     - Budget (ns)
+     - Trial C20 (ns)
+     - How
+   * - PLL pin to the mode mux output
+     - 1.01
+     - 0.85
+     - 1.01, 0.99
+     - the pin drives the controller directly, with no port buffer (0.21 ns
+       in B4)
+   * - Trunk to the hub
+     - 1.29 (``clk_dsp``), 1.55 (``clk_smp``)
+     - 1.1
+     - 1.30, 1.75
+     - repeaters at most 2 mm apart (about 0.43 pF of met3 each)
+   * - Hub to a tap or gate tap
+     - 1.47 (``clk_smp``), 1.55 (``clk_dsp``)
+     - 0.7
+     - 0.54, 0.74
+     - one hub buffer for the taps and gate taps of each bin, in place of one
+       for two taps, which drove up to 0.7 pF
+   * - Tap or gate tap
+     - included above
+     - included above
+     - 0.52, 1.00
+     - the tap drives its leaf buffers, the gate tap its gates
+   * - Branch pads on the latest branch
+     - 0 (up to 1.2 ns on other branches, which overshot it)
+     - 0
+     - 0.72, 0
+     - each branch's pad count rounded down a quarter pad
+   * - Clock gate
+     - 0.47
+     - 0.45
+     - 0.64, none
+     - sdlclkp_4 beside its registers
+   * - Leaf
+     - 1.25 (three levels below a gate), 1.27 (two below a tap)
+     - 0.4
+     - 0.66, 0.47
+     - gates cloned to at most 32 registers each, taps split into clusters
+       of at most 24 registers with a clkbuf_16 each, a clkbuf_16 at each
+       macro clock pin
+   * - Total
+     - 5.74 (``clk_dsp``), 5.90 (``clk_smp``)
+     - 3.5
+     - 5.39, 4.95
+     -
+
+The structure does not meet the budget yet. In C20 the trunk alone takes
+1.3 to 1.75 ns, because a clkbuf_16 takes 0.6 to 0.7 ns at 2 mm of wire and
+the L-shaped route to a hub at the registers' median runs past the far
+registers and back. A tap that drives its whole 600 um bin takes up to 1.0 ns,
+and a gated branch that is early against the latest one still ends late by a
+fraction of a pad. At 0.4 to 0.7 ns a stage, 3.5 ns leaves room for about six
+stages after the controller, against eight to ten now. These figures are
+placement estimates without the 5% derate on the clock path, and the routed
+database adds its detours, so the budget has to be met with margin at the
+clock stage.
+
+The plan's earlier budget of 0.8 ns for the controller, 1.4 ns for a trunk and
+1.1 ns for the leaf trees left out the hub and the gate, and the stock tree
+builder alone did not meet it. Its trial runs also hung every clock gate below
+a leaf buffer, which left gated registers up to 2.9 ns behind the rest of their
+domain.
 
 Each clock controller is placed in the rows just under its PLL pin, so the PLL
-net is a few microns long. The PLL pin drives one clkbuf_16 beside it, which
-feeds the controller's four flops and its output mux, so that no register hangs
-on the port net. A script of our own (``flow/clock_trunks.tcl``) then builds
-one trunk for each of ``clk_dsp``, ``clk_smp`` and ``clk_fab``:
+net is a few microns long, and the pin drives the controller's four flops, its
+gate and its output mux directly. A script of our own
+(``flow/clock_trunks.tcl``) then builds one trunk for each of ``clk_dsp``,
+``clk_smp`` and ``clk_fab``:
 
 * a clkbuf_16 beside the controller's output mux, and repeaters at most 2 mm
-  apart along an L-shaped route, first upright on met4 and then across on met3,
+  (about 0.43 pF of met3) apart along an L-shaped route, first upright on met4 and then across on met3,
   to a hub at the median position of the domain's registers. Where the across
   segment at that height would pass over a macro, it runs instead at the
   nearest height that clears every macro by 30 um, and the hub moves with it,
   because the macros obstruct met1 to met4 and the router cannot take the
   trunk's wide wire over them. The upright segment must clear every macro too,
   and may run in a channel between two;
-* at the hub, one clkbuf_16 for every two taps, each driving its taps in one
-  direction;
+* at the hub, one clkbuf_16 for the taps and gate taps of each bin, with
+  repeaters at most 2 mm apart on the way to each, placed clear of the macros;
 * a tap (clkbuf_16) at the centroid of each 600 x 600 um bin of ungated
   registers and macro clock pins, where a bin of fewer than 24 sinks joins the
   nearest larger one;
@@ -630,38 +706,37 @@ one trunk for each of ``clk_dsp``, ``clk_smp`` and ``clk_fab``:
   drives the gates directly. Every gate is an sdlclkp_4, so that a gated
   branch is one gate deeper than an ungated one and no more.
 
-A clock gate with more than 200 registers is cloned first. Its registers are
-halved across their wider spread until each part has at most 200, and each
-part gets its own gate on the same enable and test enable, placed at the part's
-centroid. The estimator's datapath gate (1,678 registers) becomes 16 gates of
-about 105, and each target's accumulator gate (315) becomes two.
+A clock gate with more than 32 registers is cloned first. Its registers are
+halved across their wider spread until each part has at most 32, and each part
+gets its own gate on the same enable and test enable, placed at the part's
+centroid. The estimator's datapath gate (1,678 registers) becomes 64 gates of
+about 26, and each target's accumulator gate (315) becomes 16.
 
 The trunk nets, from the controller's mux to the hub, carry a double-width,
 double-spacing rule on met3 and met4. The hub's branches to the taps do not,
 because with the rule they overflowed global routing where they cross the
-macros' pin rows. The tree builder then builds the leaf trees below the taps and below
-every gate (``clock_tree_synthesis -clk_nets``). An SRAM clock pin that shares
-its leaf with registers then gets a clkbuf_8 of its own at the pin, because the
-pin's load on a shared leaf slowed the leaf's register edges past 150 ps at the
-typical corner. The new buffer takes its input from the leaf's net or from the
-net ahead of the leaf buffer, whichever puts the macro nearer the leaf's
-registers at the slow corner. Finally the script times every branch at the slow
-corner against the domain's latest branch median and puts clkbuf_16 pads ahead
-of each tap or gate whose median register is early, one pad for each 0.33 ns it
-lacks, rounded to the nearest pad, in two rounds. A lightly loaded clkbuf_16 is
-about 0.22 ns, but a chain of pads legalized around one spot comes out slower,
-and counting 0.22 ns a pad overshot the latest branch in the second round.
+macros' pin rows. Below each tap the registers are halved across their wider
+spread into clusters of at most 24, each with a clkbuf_16 at its centroid, and
+every macro clock pin gets a clkbuf_16 of its own at the pin, so that a
+register or macro is one leaf below its tap. Each gate drives its own
+registers. The tree builder (``clock_tree_synthesis -clk_nets``) builds only
+the ``clk_fab`` and ``scan_clk`` port trees. Finally the script times every
+branch at the slow corner against the domain's latest branch median and puts
+clkbuf_16 pads ahead of each tap or gate whose median register is early, one
+pad for each 0.33 ns it lacks, rounded down a quarter pad so that no branch
+passes the latest one, in two rounds. A lightly loaded clkbuf_16 is about
+0.22 ns, but a chain of pads legalized around one spot comes out slower, and
+counting 0.22 ns a pad overshot the latest branch in the second round.
 
-Before the pads, any leaf whose buffer stands more than 200 um from its
-registers' centroid, or whose registers spread over more than 400 um, is
-replaced by one clkbuf_16 at the centroid of each part of its registers within
-400 um, fed from the net ahead of it; the tree builder's own buffer positions
-follow its topology, not the registers. After the branch pads, every leaf (a
-buffer or gate whose loads are all registers or macro clock pins) is timed at
-the slow corner, and each leaf whose median register is early against the
-domain's latest leaf median (fixed in the first round) gets clkbuf_2 pads ahead
-of its driver, about 0.26 ns each, the count rounded down a quarter pad, in up
-to three rounds, so that the leaves approach the target from below.
+Before the pads, any leaf, tap or gate whose registers spread over more than
+400 um, or whose buffer stands more than 200 um from their centroid, gets one
+clkbuf_16 at the centroid of each part of its registers within 400 um. After
+the branch pads, every leaf (a buffer or gate whose loads are all registers or
+macro clock pins) is timed at the slow corner, and each leaf whose median
+register is early against the domain's latest leaf median (fixed in the first
+round) gets clkbuf_2 pads ahead of its driver, about 0.26 ns each, the count
+rounded down a quarter pad, in up to three rounds, so that the leaves approach
+the target from below.
 
 Pads counted on placement estimates miss the hub branches' detours on met3 and
 met4, so the func ECO stage (``flow/clock_balance.tcl``) balances again on the
