@@ -6,7 +6,8 @@ test set. It records each radar pulse from the ADC, estimates the chirp's start
 frequency and slope, and plays back synthetic echoes of that chirp to the DAC,
 each with its own delay, gain and Doppler shift. The block is hardened as one
 level, ``oakengates``, in sky130hd at 82.5 MHz on the slow corner (ss, 1.60 V,
-100 C), with nine SRAM macros and about 38,000 placed standard cells.
+100 C), with nine SRAM macros and about 63,000 placed standard cells (see
+Sizes).
 
 We harden it flat. At this size a flat run routes in a few hours, and one level
 keeps the port, skew and IR-drop budgets whole, so flat timing across a
@@ -74,12 +75,97 @@ Sizes
      - 50 us nominal
 
 The first synthesis of the whole block at six targets gave 49,343 cells, of
-which the estimator takes about 15,000 and each target about 4,600 (run record
-trial-synthesis). Five targets give about 44,800 cells and four about 40,200.
-Four would come nearest the planned 38,000 placed cells but leave two table
-macros, eight in all, against the nine that the requirements name, so we set
-``NUM_TARGETS`` to 5, the nearest of the values that keep three tables. The
-third table's port 1 is then unused.
+which the estimator took about 15,000 and each target about 4,600 (run record
+trial-synthesis). Four targets would have come nearest the planned 38,000
+placed cells but left two table macros, eight in all, against the nine that
+the requirements name, so we set ``NUM_TARGETS`` to 5, the nearest of the
+values that keep three tables. The third table's port 1 is then unused.
+
+The planned 38,000 was an estimate, and the measured size replaces it. At five
+targets the synthesized netlist holds 46,501 standard cells (run S4, the
+netlist of build B4), and the final layout of run F8 holds 62,856 placed cells
+in sign-off's count. That count takes every row cell with a signal pin: flops,
+clock gates, logic, tie cells, every buffer that the flow inserts and the
+antenna diodes. It leaves out the 53,129 tap cells, the fill cells and the nine
+macros. Synthesis flattens the design, so in the table below a logic cell is
+counted in the unit whose registers alone feed it, and otherwise in the unit
+that it feeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops (F8)
+     - Synthesized (S4)
+     - Placed (F8)
+   * - Estimator
+     - 1,989
+     - 15,836
+     - 15,874
+   * - Target synthesizers 0 to 4
+     - 591, 591, 591, 742, 591
+     - 4,816 to 5,319, 24,692 in all
+     - 4,819 to 5,322, 24,707 in all
+   * - Sine tables 0 to 2
+     - 160
+     - 234
+     - 255
+   * - Record store
+     - 260
+     - 597
+     - 626
+   * - ADC capture
+     - 248
+     - 652
+     - 652
+   * - Combiner
+     - 174
+     - 1,114
+     - 1,114
+   * - Asynchronous FIFO
+     - 944
+     - 2,071
+     - 2,071
+   * - DAC output
+     - 94
+     - 323
+     - 323
+   * - AHB front end and host registers
+     - 202
+     - 843
+     - 843
+   * - Clock controllers, clock select and reset synchronizers
+     - 47
+     - 139
+     - 139
+   * - Clock tree buffers and balance pads
+     - 
+     - 
+     - 3,786
+   * - Placement and repair buffers, port buffers
+     - 
+     - 
+     - 5,704
+   * - Hold buffers
+     - 
+     - 
+     - 443
+   * - Antenna diodes
+     - 
+     - 
+     - 6,319
+   * - Total
+     - 7,224
+     - 46,501
+     - 62,856
+
+Target synthesizer 3 is larger than the others because it holds the one copy
+of the pending and next fit registers (151 flops), which synthesis merged from
+all five targets since they load the same words. From synthesis to layout the
+units gain 85 tie cells and 20 clock gate clones and lose two tie cells. The
+flow adds 16,252 cells of its own, mostly placement buffers, antenna diodes
+and the 2,868 pads that balance the clock leaves. No logic was added or
+removed to reach either figure.
 
 Sample index and echo timing
 ----------------------------
