@@ -108,7 +108,7 @@ $(BUILD_DIR)/hold_%.odb: flow/hold.tcl flow/setup.tcl $(SRAM_FLOW_LIBS) $(SRAM_L
 
 # hold on the routed database in each mode, with that mode's constraints
 $(BUILD_DIR)/eco_%.odb: flow/eco.tcl flow/setup.tcl $(SRAM_FLOW_LIBS) $(SRAM_LEFS) | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	ECO_MODE=$* ECO_LOG=$(LOG)/eco_$*.log $(STAGE_TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/eco_$*.log 2>&1 || (tail -20 $(LOG)/eco_$*.log; exit 1)
+	ECO_MODE=$* $(STAGE_TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/eco_$*.log 2>&1 || (tail -20 $(LOG)/eco_$*.log; exit 1)
 
 $(BUILD_DIR)/%.odb: flow/%.tcl flow/setup.tcl $(SRAM_FLOW_LIBS) $(SRAM_LEFS) | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(STAGE_TIME) $(OPENROAD) flow/$*.tcl > $(LOG)/$*.log 2>&1 || (tail -20 $(LOG)/$*.log; exit 1)

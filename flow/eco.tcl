@@ -35,6 +35,56 @@ proc connections {} {
   return $found
 }
 set nets_before [connections]
+
+# signal nets of the cells within a distance of the given ones, in the same or the next rows
+proc nets_beside {insts distance} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $distance]
+  set row_height [ord::microns_to_dbu 2.72]
+  set bin [ord::microns_to_dbu 20.0]
+  if {![info exists ::cell_bins]} {
+    set ::cell_bins [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+      }
+      set box [$inst getBBox]
+      dict lappend ::cell_bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $row_height}]] $inst
+    }
+  }
+  set found [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    for {set column [expr {([$box xMin] - $reach) / $bin}]} {$column <= ([$box xMax] + $reach) / $bin} {incr column} {
+      foreach next_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        if {![dict exists $::cell_bins [list $column $next_row]]} {
+          continue
+        }
+        foreach other [dict get $::cell_bins [list $column $next_row]] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+              dict set found [$net getName] 1
+            }
+          }
+        }
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set found [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 set statuses [dict create]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -151,27 +201,55 @@ if {$added + $resized > 0} {
       }
     }
   }
-  # Routed again in place of the changed nets alone, every signal net: in build B2 the router
-  # stopped on a reset pin of a rerouted net that found no access point among the kept wires
-  # (DRT-1231), in each of three tries.
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] 1
+  # Only the changed nets, the nets of the cells beside a new or moved one and the reset nets
+  # lose their wires. In build B4's setup stage (trial E14) the incremental route stopped three
+  # times on a register's reset pin with no access point (DRT-1231), on cells that no edit had
+  # touched, until every net on a RESET_B or SET_B pin was routed again as well.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] ||
+        [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      lappend touched $inst
+    }
+    foreach pin {RESET_B SET_B} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set changed [[$iterm getNet] getName] 1
+      }
     }
   }
-  set rerouted 0
+  foreach net [nets_beside $touched 5.0] {
+    dict set changed $net 1
+  }
+  set signal_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      incr signal_nets
+    }
+  }
+  puts "eco $stage: [dict size $changed] of $signal_nets signal nets to route again"
   foreach name [dict keys $changed] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
   }
-  puts "eco $stage: $rerouted nets to route again"
   global_route -end_incremental
 
+  # If the router still stops on a pin, every signal net is routed again, as before B5.
   set route_args [list -output_drc $::env(BUILD_DIR)/reports/eco_${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
+  set route_start [clock seconds]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    puts "eco $stage: incremental route stopped ($message), every signal net is routed again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args
+  }
+  puts "eco $stage: detailed route took [expr {[clock seconds] - $route_start}] s"
   for {set round 1} {$round <= 2} {incr round} {
     set violations [check_antennas]
     puts "eco $stage antenna round $round: $violations nets over a ratio"
