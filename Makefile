@@ -51,7 +51,7 @@ LOG = $(BUILD_DIR)/logs
 # wall time of each stage, appended to logs/stage_times.txt
 STAGE_TIME = /usr/bin/time -f "$(notdir $@) %e s" -a -o $(LOG)/stage_times.txt
 
-.PHONY: all synth floorplan place cts hold route eco gds ci early signoff selftest selftest-clocks clock-report check-clock-controller check-fourstate check-record-reads check-scan-shift selftest-simulation check-placed check-modes check-floorplan check-supplies image image-routed clean
+.PHONY: all synth floorplan place cts hold route eco gds ci early signoff selftest selftest-clocks clock-report check-clock-controller check-fourstate check-record-reads route-detours check-scan-shift selftest-simulation check-placed check-modes check-floorplan check-supplies image image-routed clean
 .DELETE_ON_ERROR:
 
 all: $(BUILD_DIR)/final.gds
@@ -160,6 +160,13 @@ selftest: $(BUILD_DIR)/chains.odb $(SRAM_FLOW_LIBS)
 	  echo "selftest: floorplan check passed two swapped chain links and a first stage at a chain's end"; exit 1; fi
 	@grep -E '^FAIL ' $(BUILD_DIR)/selftest/chains.txt
 	@echo "selftest: every check failed on its broken input"
+
+# nets routed more than 500 um past their pins' half perimeter, on a globally routed database
+DETOUR_DB ?= $(BUILD_DIR)/global_route.odb
+route-detours: | $(BUILD_DIR)/reports
+	CHECK_DB=$(DETOUR_DB) $(OPENROAD) flow/place_detours.tcl > $(BUILD_DIR)/reports/detours.txt 2>&1 \
+	  || { tail -3 $(BUILD_DIR)/reports/detours.txt; exit 1; }
+	@grep -E '^detours: ' $(BUILD_DIR)/reports/detours.txt
 
 # clock skew and insertion at both corners in every mode
 CLOCK_DB ?= $(BUILD_DIR)/cts.odb

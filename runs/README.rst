@@ -5,8 +5,9 @@ Every run of the flow that decided something has a row here and a record
 beside this file. Slack is at the slow corner (ss, 1.60 V, 100 C) with the
 flow's own parasitic estimate, unless the row says otherwise. WNS and TNS are
 for setup, hold is the worst hold slack, and area is the standard-cell area
-with taps, without the 2,279,368 um2 of the nine macros. A dash means the
-stage did not produce that figure.
+with taps, without the 2,279,368 um2 of the nine macros. Time is the stage's
+wall time, where it was kept. A dash means the stage did not produce that
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +21,7 @@ stage did not produce that figure.
      - Overflow
      - DRC
      - Area (um2)
+     - Time
      - Record
    * - S1
      - 36e3e1d, six targets
@@ -30,6 +32,7 @@ stage did not produce that figure.
      - -
      - -
      - 2,732,990 with macros
+     - -
      - trial-synthesis
    * - S2
      - 36e3e1d, five targets
@@ -40,6 +43,7 @@ stage did not produce that figure.
      - -
      - -
      - 2,673,303 with macros
+     - -
      - trial-synthesis
    * - P1
      - 36e3e1d
@@ -50,6 +54,7 @@ stage did not produce that figure.
      - -
      - -
      - 550,572
+     - -
      - trial-placement
    * - P2
      - 36e3e1d with the fit multiplier in two halves
@@ -60,6 +65,7 @@ stage did not produce that figure.
      - -
      - -
      - 564,746
+     - -
      - trial-placement
    * - P3
      - flow of 28e3337, RTL of 36e3e1d
@@ -70,6 +76,7 @@ stage did not produce that figure.
      - -
      - -
      - 554,082
+     - -
      - trial-placement
    * - P4
      - 8661e26
@@ -80,6 +87,7 @@ stage did not produce that figure.
      - -
      - -
      - 553,460
+     - -
      - trial-placement
    * - C1
      - as P2
@@ -90,12 +98,14 @@ stage did not produce that figure.
      - -
      - -
      - 618,541
+     - -
      - trial-clock-trees
    * - C2
      - as P2
      - clock trees without insertion delay, not repaired
      - -2.54
      - -55.5
+     - -
      - -
      - -
      - -
@@ -110,6 +120,7 @@ stage did not produce that figure.
      - -
      - -
      - 605,754
+     - -
      - trial-clock-trees
    * - C4
      - as P3
@@ -120,12 +131,14 @@ stage did not produce that figure.
      - -
      - -
      - 602,090
+     - -
      - trial-clock-trees
    * - C5
      - as P3
      - clock gates moved up the tree, not repaired
      - -2.13
      - -125.0
+     - -
      - -
      - -
      - -
@@ -140,6 +153,7 @@ stage did not produce that figure.
      - -
      - -
      - 578,908
+     - -
      - trial-clock-trees
    * - C7
      - as P3, flow of b3cf61a
@@ -150,6 +164,7 @@ stage did not produce that figure.
      - -
      - -
      - 578,570
+     - -
      - trial-clock-trees
    * - G1
      - as C7
@@ -160,6 +175,7 @@ stage did not produce that figure.
      - 0 (16.6% of resources)
      - -
      - 599,266
+     - -
      - trial-clock-trees
    * - C8
      - 8661e26 (as P4), flow of b3cf61a
@@ -170,6 +186,7 @@ stage did not produce that figure.
      - -
      - -
      - 577,466
+     - -
      - trial-clock-trees
    * - G2
      - as C8
@@ -180,6 +197,7 @@ stage did not produce that figure.
      - 0 (17.5% of resources)
      - -
      - 598,090
+     - -
      - trial-clock-trees
    * - T1
      - as P4
@@ -187,6 +205,7 @@ stage did not produce that figure.
      - -1.72
      - -51.57
      - -1.77 at ff, not repaired
+     - -
      - -
      - -
      - -
@@ -200,6 +219,7 @@ stage did not produce that figure.
      - -
      - -
      - -
+     - -
      - clock-trunks
    * - T3
      - as P4
@@ -207,6 +227,7 @@ stage did not produce that figure.
      - -0.52
      - -19.90
      - -0.12 at ff, not repaired
+     - -
      - -
      - -
      - -
@@ -220,6 +241,7 @@ stage did not produce that figure.
      - -
      - -
      - 586,631
+     - -
      - clock-trunks
    * - G3
      - as C9
@@ -230,6 +252,7 @@ stage did not produce that figure.
      - 0 (17.8% of resources)
      - -
      - 606,440
+     - -
      - clock-trunks
    * - D1
      - as G3
@@ -239,6 +262,7 @@ stage did not produce that figure.
      - -
      - -
      - 0 router violations, 93 antenna nets
+     - -
      - -
      - first-route
    * - F1
@@ -250,6 +274,7 @@ stage did not produce that figure.
      - -
      - 6 markers, all from the keep-out's blockage
      - 539,964 (sign-off's cell area)
+     - -
      - first-route
    * - C10
      - as P4, first form of the clock script of 43febdd
@@ -260,6 +285,7 @@ stage did not produce that figure.
      - -
      - -
      - 588,720
+     - -
      - clock-rebuild
    * - G4
      - as C10
@@ -268,6 +294,7 @@ stage did not produce that figure.
      - -
      - -
      - 0 (17.8% of resources)
+     - -
      - -
      - -
      - clock-rebuild
@@ -280,6 +307,7 @@ stage did not produce that figure.
      - -
      - -
      - 586,482
+     - -
      - clock-rebuild
    * - E0
      - as F1
@@ -289,6 +317,7 @@ stage did not produce that figure.
      - -0.85 in shift before repair
      - -
      - 0 router violations after its route
+     - -
      - -
      - clock-rebuild
    * - S3
@@ -300,6 +329,7 @@ stage did not produce that figure.
      - -
      - -
      - 2,682,863 with macros
+     - -
      - clock-rebuild-b1
    * - C12
      - as S3
@@ -310,6 +340,7 @@ stage did not produce that figure.
      - -
      - -
      - 591,595
+     - -
      - clock-rebuild-b1
    * - G5
      - as C12
@@ -320,6 +351,7 @@ stage did not produce that figure.
      - 0 (17.5% of resources)
      - -
      - 610,528
+     - -
      - clock-rebuild-b1
    * - C13
      - as S3, flow of a50214e
@@ -330,6 +362,7 @@ stage did not produce that figure.
      - -
      - -
      - 591,742
+     - -
      - clock-rebuild-b1
    * - G6
      - as C13
@@ -340,6 +373,7 @@ stage did not produce that figure.
      - 0 (17.5% of resources)
      - -
      - 610,553
+     - -
      - clock-rebuild-b1
    * - D2
      - as C13
@@ -350,6 +384,7 @@ stage did not produce that figure.
      - 0 router violations
      - 5 antenna nets left
      - -
+     - -
      - clock-rebuild-b1
    * - E1
      - as C13
@@ -357,6 +392,7 @@ stage did not produce that figure.
      - +0.03, nominal extraction
      - -
      - +0.04 in func, -0.44 in shift before repair
+     - -
      - -
      - -
      - -
@@ -370,6 +406,7 @@ stage did not produce that figure.
      - -
      - not reached
      - -
+     - -
      - clock-rebuild-b1
    * - S4
      - 6f522e5, a new machine
@@ -380,6 +417,7 @@ stage did not produce that figure.
      - -
      - -
      - 2,682,863 with macros
+     - -
      - build-b2
    * - C14
      - as S4, flow of 4416c68
@@ -390,6 +428,7 @@ stage did not produce that figure.
      - -
      - -
      - 591,763
+     - -
      - build-b2
    * - G7
      - as C14
@@ -400,6 +439,7 @@ stage did not produce that figure.
      - 0 (17.46% of resources)
      - -
      - 609,994
+     - -
      - build-b2
    * - D3
      - as C14
@@ -409,6 +449,7 @@ stage did not produce that figure.
      - -
      - 0 router violations
      - 8 antenna nets left
+     - -
      - -
      - build-b2
    * - E2
@@ -420,6 +461,7 @@ stage did not produce that figure.
      - 0 router violations
      - 8 antenna nets left
      - 613,703
+     - -
      - build-b2
    * - F4
      - as C14, fill of E2
@@ -430,6 +472,7 @@ stage did not produce that figure.
      - -
      - clean (sign-off)
      - 547,227 (sign-off's cell area)
+     - -
      - build-b2
    * - E3
      - as C14
@@ -440,6 +483,7 @@ stage did not produce that figure.
      - 0 router violations
      - 5 antenna nets left
      - 615,402
+     - -
      - build-b2
    * - E4
      - as C14
@@ -450,6 +494,7 @@ stage did not produce that figure.
      - 0 router violations
      - 2 antenna nets left
      - 615,937
+     - -
      - build-b2
    * - F5
      - as C14, fill of E4
@@ -460,6 +505,7 @@ stage did not produce that figure.
      - -
      - clean (sign-off)
      - 549,462 (sign-off's cell area)
+     - -
      - build-b2
    * - R1
      - as S4, flow of b25ac1c
@@ -470,6 +516,7 @@ stage did not produce that figure.
      - -
      - -
      - 558,313
+     - -
      - build-b3
    * - C15
      - as R1
@@ -480,6 +527,7 @@ stage did not produce that figure.
      - -
      - -
      - 597,525
+     - -
      - build-b3
    * - G8
      - as C15
@@ -490,6 +538,7 @@ stage did not produce that figure.
      - 0 (17.54% of resources)
      - -
      - 617,346
+     - -
      - build-b3
    * - D4
      - as C15
@@ -499,6 +548,7 @@ stage did not produce that figure.
      - -
      - 0 router violations
      - 9 antenna nets left
+     - -
      - -
      - build-b3
    * - E5
@@ -510,6 +560,7 @@ stage did not produce that figure.
      - 0 router violations
      - 0 antenna nets
      - 622,038
+     - -
      - build-b3
    * - E6
      - as C15, flow of ed4f2c1
@@ -520,6 +571,7 @@ stage did not produce that figure.
      - 0 router violations
      - 1 antenna net
      - 622,671
+     - -
      - build-b3
    * - E7
      - as C15
@@ -530,6 +582,7 @@ stage did not produce that figure.
      - 0 router violations
      - 0 antenna nets
      - 623,004
+     - -
      - build-b3
    * - E8
      - as C15
@@ -540,6 +593,7 @@ stage did not produce that figure.
      - 0 router violations
      - 1 antenna net
      - 623,151
+     - -
      - build-b3
    * - F6
      - as C15, fill of E8
@@ -550,10 +604,12 @@ stage did not produce that figure.
      - -
      - clean (sign-off)
      - 556,675 (sign-off's cell area)
+     - -
      - build-b3
    * - P5
      - as S4, flow of 7b7bcab
      - global placement and stitching with the AHB pins east of the table column
+     - -
      - -
      - -
      - -
@@ -570,6 +626,7 @@ stage did not produce that figure.
      - -
      - -
      - 559,112
+     - -
      - build-b4
    * - C16
      - as R2
@@ -580,6 +637,7 @@ stage did not produce that figure.
      - -
      - -
      - 597,426
+     - -
      - build-b4
    * - G9
      - as C16
@@ -590,6 +648,7 @@ stage did not produce that figure.
      - 0 (16.74% of resources); 151 at 0.2 and 127 at 0.15
      - -
      - 617,406
+     - -
      - build-b4
    * - D5
      - as C16
@@ -600,6 +659,7 @@ stage did not produce that figure.
      - 0 router violations
      - 9 antenna nets left
      - -
+     - 74 min (12 threads)
      - build-b4
    * - E9
      - as C16, flow of 7b7bcab
@@ -610,6 +670,7 @@ stage did not produce that figure.
      - 0 router violations before the antenna round
      - 49 antenna nets
      - -
+     - 37 min route, then stopped
      - build-b4
    * - E10
      - as C16, flow of d7fcc0b
@@ -620,6 +681,7 @@ stage did not produce that figure.
      - 0 router violations
      - 2 antenna nets
      - -
+     - 84 min
      - build-b4
    * - E11
      - as E10
@@ -630,6 +692,7 @@ stage did not produce that figure.
      - 0 router violations
      - 1 antenna net
      - -
+     - 77 min
      - build-b4
    * - E12
      - as E10
@@ -640,6 +703,7 @@ stage did not produce that figure.
      - 0 router violations
      - 1 antenna net
      - -
+     - 94 min
      - build-b4
    * - F7
      - as E10, fill of E12
@@ -650,6 +714,7 @@ stage did not produce that figure.
      - -
      - clean (sign-off)
      - 566,461 (sign-off's cell area)
+     - 45 min
      - build-b4
    * - E13
      - as E10, flow of ``dff7cda``
@@ -660,6 +725,7 @@ stage did not produce that figure.
      - 0 router violations
      - 1 antenna net
      - -
+     - about 85 min
      - build-b4
    * - F8
      - as E13, fill of E13
@@ -670,4 +736,82 @@ stage did not produce that figure.
      - -
      - clean (sign-off)
      - 566,889 (sign-off's cell area)
+     - about 55 min
      - build-b4
+   * - C17
+     - 6f522e5, flow of e590c31 with the trial clock stage
+     - clock stage on B4's placement: no port buffer, repeaters 700 um apart, a hub buffer for each tap; insertion 6.185 ns in capture
+     - +0.09
+     - -
+     - +0.05
+     - -
+     - -
+     - -
+     - 501 s (3 threads)
+     - clock-stages
+   * - C18
+     - as C17
+     - clock stage: repeaters 2 mm apart, gates cloned to 32 registers; insertion 5.389 ns
+     - -0.17
+     - -
+     - +0.05
+     - -
+     - -
+     - -
+     - 404 s
+     - clock-stages
+   * - C19
+     - as C17
+     - clock stage: own leaf clusters of 24, gates drive their registers; insertion 5.546 ns
+     - -0.04
+     - -0.04
+     - +0.05
+     - -
+     - -
+     - -
+     - 418 s
+     - clock-stages
+   * - C20
+     - as C17, flow of ``28d7182``
+     - clock stage: one hub buffer a bin, a leaf at each macro clock pin; insertion 5.389 ns, kept
+     - +0.04
+     - -
+     - +0.05
+     - -
+     - -
+     - -
+     - 353 s
+     - clock-stages
+   * - E14
+     - as E13, flow of ``28d7182`` with an incremental route
+     - setup ECO stage on E12 routing 52, then 214 nets; stopped three times on DRT-1231 at reset pins, then did not converge; stopped
+     - -
+     - -
+     - -
+     - -
+     - 8,860 router violations
+     - -
+     - about 2 hours, stopped
+     - incremental-eco
+   * - P6
+     - as B5, flow of ``28d7182`` with placement regions
+     - global placement with a region for each unit; stopped in placement repair at -8.4 ns
+     - -8.38 (start of repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - placement-regions
+   * - P7
+     - as P6
+     - regions with virtual timing-driven passes; 412 nets over 500 um on a scratch global route (B4: 117), overflow 61; not kept
+     - -0.24
+     - -1.61
+     - -
+     - 61 (scratch route)
+     - -
+     - -
+     - 94 min to detailed placement (4 threads)
+     - placement-regions
