@@ -476,7 +476,9 @@ run C9 and our clock report.
        and its trials at the clock stage on B4's placement (run record
        clock-stages) took the worst of func and capture from 5.98 ns (B4's
        clock stage) to 5.39 ns in trial C20 on the placement estimate; not
-       met.
+       met. Routed in build B5 (run D6), that structure's gate taps and gated
+       nets took up to 1.7 ns a stage on the lower metals and ``clk_dsp``
+       spread by 1.68 ns.
    * - T2
      - In shift ``scan_clk`` runs 3 to 4 mm from the south edge to the
        controllers' scan muxes under the PLL pins, while ``clk_fab`` registers

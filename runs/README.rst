@@ -794,7 +794,7 @@ figure.
      - about 2 hours, stopped
      - incremental-eco
    * - P6
-     - as B5, flow of ``28d7182`` with placement regions
+     - 6f522e5 (B4's scan.odb), flow of ``28d7182`` with placement regions
      - global placement with a region for each unit; stopped in placement repair at -8.4 ns
      - -8.38 (start of repair)
      - -
@@ -815,3 +815,69 @@ figure.
      - -
      - 94 min to detailed placement (4 threads)
      - placement-regions
+   * - E15
+     - as E13, flow of ``21a1e1c``
+     - setup ECO stage on E12: 266 nets routed again (changed, neighbours, reset nets), two antenna rounds
+     - -0.05 in func (own extraction)
+     - -
+     - +0.05 in func (own extraction)
+     - -
+     - 0 router violations, 1 antenna net
+     - -
+     - 79 min (6 threads), route 35 min
+     - incremental-eco
+   * - P8
+     - ``cff9920``, flow of ``eaa4ba1``
+     - B5 placement, chains and repair
+     - -0.08
+     - -0.08
+     - -
+     - -
+     - -
+     - -
+     - 17 min
+     - build-b5
+   * - C21
+     - as P8
+     - B5 clock stage (C20's structure); insertion 5.386 ns in capture at ss, placement estimate
+     - -0.15
+     - -0.15
+     - +0.05
+     - -
+     - -
+     - -
+     - 298 s
+     - build-b5
+   * - G10
+     - as P8
+     - B5 global route, one try; 84 nets over 500 um past their half perimeter
+     - -1.44
+     - -84.50
+     - -0.20
+     - 0
+     - -
+     - -
+     - 639 s
+     - build-b5
+   * - D6
+     - as P8
+     - B5 detailed route and three antenna rounds; clk_dsp spread 1.68 ns on its extraction
+     - -1.92 (own extraction)
+     - -
+     - -0.78 (own extraction)
+     - -
+     - 0 router violations, 10 antenna nets
+     - -
+     - 73 min
+     - build-b5
+   * - E16
+     - as P8, eco.tcl of ``21a1e1c``
+     - B5 func ECO stage: 3,171 clock pads, 17,197 nets routed again; not finished
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - build-b5

@@ -147,4 +147,7 @@ and hub branches drawn as lines from each driver to its loads.
    :width: 640
 
 Not run: the hold stages, routing and the ECO stages on any of these trials,
-and the clock report at tt.
+and the clock report at tt. Build B5 then routed C20's structure (run record
+build-b5), and on its routed wires the gate taps and gated nets took up to
+1.7 ns a stage, so the placement estimate of this structure is not to be
+trusted for those nets.

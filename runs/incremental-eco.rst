@@ -53,7 +53,10 @@ in all) met no DRT-1231 and converged:
    [INFO DRT-0199]   Number of violations = 0.
    detailed route took 2113 s
 
-E15_RESULT
+The whole stage (``flow/eco.tcl`` as committed in ``21a1e1c``) then ran from
+E12's database: 266 of 57,219 signal nets routed again, two antenna rounds
+(10 nets, then 1), and its own extraction. Each antenna round reruns the
+router's pin access over the whole block and took about 13 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -69,22 +72,25 @@ E15_RESULT
      - 35 minutes
    * - Whole stage
      - about 85 minutes
-     - E15_STAGE
+     - 79 minutes (35 route, 26 antenna rounds)
    * - Router violations after the route
      - 0
      - 0
    * - Antenna nets after the stage
      - 1
-     - E15_ANTENNA
+     - 1
    * - Setup in func, own extraction
      - -0.03 ns
-     - E15_SETUP
+     - -0.05 ns
    * - Hold in func, own extraction
      - +0.05 ns
-     - E15_HOLD
+     - +0.05 ns
 
-Most of the incremental route's time goes to the router's iterations over the
-whole die, which it runs however few nets it routes, and to its last
-violations. Not run on E15: sign-off, since the RTL has changed since B4
+At half the threads the stage took about as long as E13, so the gain is in
+cores, not yet in hours. Most of the incremental route's time goes to the
+router's pin access and iterations over the whole die, which it runs however
+few nets it routes, and to its last dozen violations (seven iterations at 12).
+The antenna rounds cost as much again. Routing the antenna repair with the
+stage's own route, and fewer rounds, is the next step. Not run on E15: sign-off, since the RTL has changed since B4
 (capture waits for the DAC), so sign-off's equivalence and gate-level bench
 would compare B4's netlist with RTL it was not built from.
