@@ -11,13 +11,13 @@ module dac_output
   input  logic [FIFO_WIDTH-1:0]  fifo_data,
   output logic                   fifo_read,
   output logic [INDEX_WIDTH-1:0] read_count,
+  output logic                   running,
   output logic [DAC_WIDTH-1:0]   dac_i,
   output logic [DAC_WIDTH-1:0]   dac_q,
   output logic                   dac_valid,
   output logic [15:0]            underrun_gray
 );
 
-  logic running;
   logic underrun;
   logic unused_empty;
 
