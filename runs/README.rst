@@ -872,12 +872,12 @@ figure.
      - build-b5
    * - E16
      - as P8, eco.tcl of ``21a1e1c``
-     - B5 func ECO stage: 3,171 clock pads, 17,197 nets routed again; not finished
+     - B5 func ECO stage: 3,171 clock pads, 17,197 nets routed again, two antenna rounds
+     - -1.47 (own extraction)
      - -
+     - -1.06 (own extraction)
      - -
+     - 0 router violations, 2 antenna nets
      - -
-     - -
-     - -
-     - -
-     - -
+     - 57 min
      - build-b5

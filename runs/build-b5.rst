@@ -7,7 +7,7 @@ trial C20 and each stage's wall time logged. It ran at 8 threads from a clean
 checkout of ``eaa4ba1``. Its ECO stages were taken from ``21a1e1c``, which
 changes only ``flow/eco.tcl`` (the incremental route of run record
 incremental-eco), checked out before the first ECO stage began. B5 had not
-finished when this record was written; it stops at the func ECO stage.
+finished when this record was written; it stops after the func ECO stage.
 
 Stage times
 -----------
@@ -45,8 +45,8 @@ Stage times
      - 4,366 s
      - 0 router violations; antenna rounds left 110, 20 and 16 nets, then 10
    * - func ECO stage (E16)
-     - not finished
-     - see below
+     - 3,443 s
+     - 17,197 nets routed again; setup -1.47 ns, hold -1.06 ns
 
 To detailed routing B5 took 1 h 49 min at 8 threads, against about four hours
 for B4 at 12 threads, whose global route needed three tries.
@@ -87,7 +87,12 @@ Func ECO stage (E16)
 On D6's extraction the leaf balance put 3,171 pads on ``clk_dsp`` (leaves
 from 3.76 to 5.71 ns) and removed 117; with repair the stage added 3,291
 cells and resized 54. Legalization left overlaps (DPL-0033), which the stage
-logs and passes on, and 17,197 of 58,025 signal nets were cleared for the
-incremental route. The stage was still routing when this record was written.
+logs and passes on. The incremental route cleared 17,197 of 58,025 signal
+nets and routed them to 0 violations in 33 minutes at 8 threads; the two
+antenna rounds found 27 and then 3 nets, and 2 were left. The stage took 57 minutes, against 84
+for B4's func stage (E10) at 12 threads with every net routed again. On its
+own extraction it ended at -1.47 ns of setup and -1.06 ns of hold (TNS
+-57.37 ns), so B5's timing is set by the clock structure above, and the shift
+stage that followed is not worth finishing on it.
 
 Not run: the shift, capture and setup ECO stages, the GDS and sign-off on B5.
