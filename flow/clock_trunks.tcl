@@ -1,11 +1,11 @@
 # Clock trunks, taps and branch balancing, sourced by cts.tcl
 set block [ord::get_db_block]
 set clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set stage_reach 2000.0
+set trunk_span 2000.0
 set tap_size 600.0
 set min_tap_sinks 24
 set gates_per_tap 8
-set gate_limit 32
+set gate_limit 200
 
 proc microns {value} { return [ord::dbu_to_microns $value] }
 
@@ -167,9 +167,6 @@ set crossing_margin 5.0
 
 proc macro_boxes {margin} {
   global block
-  if {[info exists ::macro_box_cache($margin)]} {
-    return $::macro_box_cache($margin)
-  }
   set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -180,7 +177,6 @@ proc macro_boxes {margin} {
         [expr {[microns [$box yMax]] + $margin}] [$inst getName]]
     }
   }
-  set ::macro_box_cache($margin) $boxes
   return $boxes
 }
 
@@ -224,42 +220,12 @@ proc clear_height {domain start_x start_y hub_x hub_y} {
   return $best
 }
 
-# repeater points between a hub and a tap
-# The branch runs across and then upright, with a repeater every stage_reach at most. A point
-# that falls on a macro slides back along the branch until it clears it, since legalization
-# would otherwise take the repeater to the macro's nearest edge.
-proc branch_points {hub_x hub_y tap_x tap_y} {
-  global stage_reach
-  set across [expr {abs($tap_x - $hub_x)}]
-  set length [expr {$across + abs($tap_y - $hub_y)}]
-  set stages [expr {int(ceil($length / $stage_reach))}]
-  set points {}
-  for {set stage 1} {$stage < $stages} {incr stage} {
-    set travelled [expr {$length * $stage / $stages}]
-    while {1} {
-      if {$travelled <= $across} {
-        set x [expr {$hub_x + ($tap_x > $hub_x ? 1 : -1) * $travelled}]
-        set y $hub_y
-      } else {
-        set x $tap_x
-        set y [expr {$hub_y + ($tap_y > $hub_y ? 1 : -1) * ($travelled - $across)}]
-      }
-      if {[llength [crossed $x $y $x $y]] == 0 || $travelled <= 0} {
-        break
-      }
-      set travelled [expr {$travelled - 10.0}]
-    }
-    lappend points [list $x $y]
-  }
-  return $points
-}
-
 # trunk of one clock
 # From the controller's output mux, repeaters run along a fixed L-shaped route, first upright
 # on met4 and then across on met3, to a hub at the median of the clock's registers. The hub
 # drives one tap for each bin of ungated registers and one for each bin of clock gates.
 proc build_trunk {domain root_inst_name} {
-  global block stage_reach min_tap_sinks gates_per_tap tap_size
+  global block trunk_span min_tap_sinks gates_per_tap
   set root [$block findInst $root_inst_name]
   if {$root eq "NULL"} {
     error "clock root $root_inst_name not found"
@@ -305,7 +271,7 @@ proc build_trunk {domain root_inst_name} {
   # repeaters
   set points [list [list $start_x $start_y]]
   set length [expr {abs($hub_y - $start_y) + abs($hub_x - $start_x)}]
-  set stages [expr {max(1, int(ceil($length / $stage_reach)))}]
+  set stages [expr {max(1, int(ceil($length / $trunk_span)))}]
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set travelled [expr {$length * $stage / $stages}]
     set upright [expr {abs($hub_y - $start_y)}]
@@ -329,11 +295,9 @@ proc build_trunk {domain root_inst_name} {
   set hub_net $net
 
   # taps
-  # Each tap sits at the centroid of its bin and each gate tap beside its gates. The taps and
-  # gate taps of one bin share a buffer at the hub, with repeaters at most stage_reach apart on
-  # the way to each. In build B4 one hub buffer drove two taps up to 1.8 mm apart, 0.7 pF with a
-  # 1.05 ns slew at ss, and took 0.86 ns; one hub buffer for each tap and gate tap put 38 on
-  # the trunk's last repeater, which then took 0.83 ns.
+  # Each tap sits at the centroid of its bin and each gate tap beside its gates. The hub is a
+  # row of buffers at the trunk's end, each driving two taps in one direction, since one
+  # buffer for every tap met 1.25 pF and gave a 1.8 ns slew.
   set heads {}
   foreach members [bin_sinks $ungated $min_tap_sinks] {
     lappend heads [list tap $members]
@@ -344,49 +308,46 @@ proc build_trunk {domain root_inst_name} {
       lappend heads [list gate_tap [lrange $members $first [expr {$first + $gates_per_tap - 1}]]]
     }
   }
-  set tap_nets {}
-  set gate_tap_nets {}
-  set tap_index 0
-  set branch_repeaters 0
-  set hub_buffers [dict create]
+  set placed {}
   foreach head $heads {
     lassign $head kind members
     lassign [centroid $members] x y
-    set key "[expr {int($x / $tap_size)}] [expr {int($y / $tap_size)}]"
-    if {![dict exists $hub_buffers $key]} {
-      dict set hub_buffers $key [add_buffer "clock_hub_${domain}_[dict size $hub_buffers]" $hub_net $hub_x $hub_y]
+    lappend placed [list [expr {atan2($y - $hub_y, $x - $hub_x)}] $kind $members $x $y]
+  }
+  set placed [lsort -real -index 0 $placed]
+  set tap_nets {}
+  set gate_tap_nets {}
+  set tap_index 0
+  set group_size 2
+  set groups [expr {int(ceil([llength $placed] / double($group_size)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set hub_branch [add_buffer "clock_hub_${domain}_$group" $hub_net $hub_x $hub_y]
+    foreach entry [lrange $placed [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]] {
+      lassign $entry angle kind members x y
+      set tap_net [add_buffer "clock_${kind}_${domain}_$tap_index" $hub_branch $x $y]
+      foreach iterm $members {
+        $iterm connect $tap_net
+      }
+      if {$kind eq "tap"} {
+        lappend tap_nets $tap_net
+      } else {
+        lappend gate_tap_nets $tap_net
+      }
+      incr tap_index
     }
-    set net [dict get $hub_buffers $key]
-    foreach point [branch_points $hub_x $hub_y $x $y] {
-      lassign $point repeater_x repeater_y
-      set net [add_buffer "clock_branch_${domain}_$branch_repeaters" $net $repeater_x $repeater_y]
-      incr branch_repeaters
-    }
-    set tap_net [add_buffer "clock_${kind}_${domain}_$tap_index" $net $x $y]
-    foreach iterm $members {
-      $iterm connect $tap_net
-    }
-    if {$kind eq "tap"} {
-      lappend tap_nets $tap_net
-    } else {
-      lappend gate_tap_nets $tap_net
-    }
-    incr tap_index
   }
   set gated_nets {}
   foreach gate $gates {
     lappend gated_nets [[[$gate getInst] findITerm GCLK] getNet]
   }
-  puts [format "%s trunk: %d repeaters to hub at (%.0f, %.0f), %d taps for %d registers and macros, %d gate taps for %d gates, %d branch repeaters" \
-    $domain [llength $points] $hub_x $hub_y [llength $tap_nets] [llength $ungated] [llength $gate_tap_nets] [llength $gates] $branch_repeaters]
+  puts [format "%s trunk: %d repeaters to hub at (%.0f, %.0f), %d taps for %d registers and macros, %d gate taps for %d gates" \
+    $domain [llength $points] $hub_x $hub_y [llength $tap_nets] [llength $ungated] [llength $gate_tap_nets] [llength $gates]]
   return [dict create trunk $trunk_nets taps $tap_nets gate_taps $gate_tap_nets gated $gated_nets]
 }
 
 # clock controllers under the PLL pins
 # Each controller's cells go in the rows just below its PLL pin, so that the PLL net is a few
-# microns long and the trunk starts at the pin. The pin drives the controller's flops, gate and
-# mode mux with no buffer of its own, since a port buffer took 0.21 ns of insertion at ss in
-# build B4.
+# microns long and the trunk starts at the pin.
 foreach {domain pin} {dsp clk_dsp smp clk_smp} {
   set box [[$block findBTerm $pin] getBBox]
   set pin_x [microns [$box xMin]]
@@ -397,6 +358,19 @@ foreach {domain pin} {dsp clk_dsp smp clk_smp} {
       place_near $inst [expr {$pin_x - 15 + ($index % 3) * 10}] [expr {$pin_y - 10 - ($index / 3) * 2.72}]
       incr index
     }
+  }
+
+  # port buffer
+  # The controller's own flops and its mode mux take the PLL clock through one buffer at the
+  # pin, so that no register hangs on the port net.
+  set port_net [[$block findBTerm $pin] getNet]
+  set loads [$port_net getITerms]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set buffered [add_buffer clock_port_$domain $port_net $pin_x [expr {$pin_y - 5}]]
+  foreach iterm $loads {
+    $iterm connect $buffered
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -427,54 +401,14 @@ foreach inst [$block getInsts] {
     $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
   }
 }
-# Below each tap the registers are split into clusters of at most leaf_limit, each driven by a
-# clkbuf_16 at its centroid, every macro clock pin gets a clkbuf_16 of its own at the pin, and
-# each gate drives its own registers. A macro pin in a register cluster took 0.84 ns from its
-# leaf buffer at ss on the clock stage's trial of this structure. At build B4's clock stage the tree builder put two levels below a tap, whose first
-# buffer drove 17 others over the 600 um bin (0.61 pF, 0.97 ns at ss).
-set leaf_limit 24
-set leaf_count 0
+set leaf_nets {clk_fab scan_clk}
 dict for {domain tree} $trees {
-  foreach net [dict get $tree taps] {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      if {[string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} {
-        set box [$iterm getBBox]
-        $iterm disconnect
-        set leaf_net [add_buffer clock_leaf_$leaf_count $net [microns [expr {[$box xMin] + [$box dx] / 2}]] \
-          [microns [expr {[$box yMin] + [$box dy] / 2}]]]
-        $iterm connect $leaf_net
-        incr leaf_count
-      } else {
-        lappend sinks $iterm
-      }
-    }
-    if {[llength $sinks] <= $leaf_limit} {
-      continue
-    }
-    foreach part [split_sinks $sinks $leaf_limit] {
-      foreach iterm $part {
-        $iterm disconnect
-      }
-      lassign [centroid $part] x y
-      set leaf_net [add_buffer clock_leaf_$leaf_count $net $x $y]
-      foreach iterm $part {
-        $iterm connect $leaf_net
-      }
-      incr leaf_count
-    }
+  foreach net [concat [dict get $tree taps] [dict get $tree gated]] {
+    lappend leaf_nets [$net getName]
   }
 }
-puts "leaves: $leaf_count clusters of at most $leaf_limit sinks"
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-
-# The tree builder builds only the fabric and scan clock ports' own trees. The names go as one
-# plain string, since the builder would keep a list's braces.
-clock_tree_synthesis -clk_nets [join {clk_fab scan_clk}] -root_buf sky130_fd_sc_hd__clkbuf_16 \
+# The names go as one plain string, since the builder would keep a list's braces.
+clock_tree_synthesis -clk_nets [join $leaf_nets] -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_insertion_delay
 
@@ -482,8 +416,10 @@ clock_tree_synthesis -clk_nets [join {clk_fab scan_clk}] -root_buf sky130_fd_sc_
 # A gated tree with few registers can end in a leaf that spans more than 1 mm, such as the AHB
 # read data registers split between the pins and the host logic, whose edges then took 1.7 ns
 # after global routing. Such a leaf is replaced by one buffer for each part of its registers
-# within leaf_span, all fed from the net ahead of it.
-set leaf_span 400.0
+# within leaf_span, all fed from the net ahead of it. In sign-off run F8 the async FIFO's word
+# leaves, clkbuf_16 with 15 to 22 registers over 275 to 320 um, gave their registers 150 to
+# 156 ps of clock slew at the typical corner against 150 ps, so the span is 260 um.
+set leaf_span 260.0
 
 proc span {iterms} {
   set xs {}
@@ -582,36 +518,6 @@ foreach entry $wide {
   }
 }
 puts "wide leaves: [llength $wide] replaced by $split_count buffers; $kept_leaves leaf buffers kept for SRAM clock pins alone"
-
-# A tap or gate that drives its registers directly gets the same split when they spread wide,
-# with the new buffers fed from its own net.
-set wide_heads 0
-dict for {domain tree} $trees {
-  foreach net [concat [dict get $tree taps] [dict get $tree gated]] {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && ![string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] < 2 || [llength $loads] != [llength [$net getITerms]] - 1 || [span $loads] <= $leaf_span} {
-      continue
-    }
-    foreach part [split_wide $loads $leaf_span] {
-      lassign [centroid $part] x y
-      foreach iterm $part {
-        $iterm disconnect
-      }
-      set part_net [add_buffer clock_split_$split_count $net $x $y]
-      foreach iterm $part {
-        $iterm connect $part_net
-      }
-      incr split_count
-    }
-    incr wide_heads
-  }
-}
-puts "wide heads: $wide_heads taps or gates split, $split_count split buffers in all"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
@@ -673,8 +579,7 @@ detailed_placement
 # branch balancing
 # Every tap and every gated branch is timed from its trunk at the slow corner, and each branch
 # whose median register is early gets clock buffers ahead of its tap or gate, one for each
-# pad_delay it lacks, rounded down a quarter pad so that no branch passes the latest one. Two
-# rounds settle what the first round's estimate leaves.
+# pad_delay it lacks. Two rounds settle what the first round's estimate leaves.
 set pad_delay 0.33
 set pad_threshold 0.12
 
@@ -724,7 +629,7 @@ foreach round {1 2} {
     foreach entry $medians {
       lassign $entry head latency
       set lack [expr {$target - $latency}]
-      set pads [expr {int(floor($lack / $pad_delay + 0.25))}]
+      set pads [expr {int(round($lack / $pad_delay))}]
       if {$lack < $pad_threshold || $pads < 1} {
         continue
       }
