@@ -38,11 +38,11 @@ export DESIGN BUILD_DIR THREADS RTL_FILES DIE_WIDTH LIB_SLOW LIB_FAST SRAM_LIBS 
 export TECH_LEF SC_LEF PLATFORM_DIR DONT_USE SYNTH_PERIOD_NS SDC_FUNC STREAM_GDS
 export TMPDIR := /tmp
 
-# ECO stages, always in this order, each on the one before; fill starts from the last one named.
-# Build B1 and B2's first sign-off run filled the func stage alone (ECO_MODES=func), and B2's
-# second the capture stage. setup repairs func again after the clock balance of the func stage.
-ECO_MODES ?= func shift capture setup
-ECO_LAST := eco_$(lastword $(ECO_MODES))
+# ECO stages, each on the one before; fill starts from the last. Each stage repairs func, shift
+# and capture at ss and ff in one session and routes once (flow/eco_stage.sh). Builds B1 to B5
+# ran a stage for each mode (func, shift, capture) and a last setup stage, each with its own route.
+ECO_ROUNDS ?= 1
+ECO_LAST := eco_$(ECO_ROUNDS)
 export ECO_LAST
 
 YOSYS := yosys
@@ -93,10 +93,9 @@ $(BUILD_DIR)/hold_shift.odb: $(BUILD_DIR)/cts.odb $(SDC_FILES)
 $(BUILD_DIR)/hold_capture.odb: $(BUILD_DIR)/hold_shift.odb $(SDC_FILES)
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/hold_capture.odb $(SDC_FILES)
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb
-$(BUILD_DIR)/eco_func.odb: $(BUILD_DIR)/detail_route.odb $(SDC_FILES)
-$(BUILD_DIR)/eco_shift.odb: $(BUILD_DIR)/eco_func.odb $(SDC_FILES)
-$(BUILD_DIR)/eco_capture.odb: $(BUILD_DIR)/eco_shift.odb $(SDC_FILES)
-$(BUILD_DIR)/eco_setup.odb: $(BUILD_DIR)/eco_capture.odb $(SDC_FILES) flow/long_routes.tcl
+$(BUILD_DIR)/eco_1.odb: $(BUILD_DIR)/detail_route.odb $(SDC_FILES) flow/eco_balance.tcl flow/clock_balance.tcl flow/long_routes.tcl
+$(BUILD_DIR)/eco_2.odb: $(BUILD_DIR)/eco_1.odb $(SDC_FILES) flow/long_routes.tcl
+$(BUILD_DIR)/eco_3.odb: $(BUILD_DIR)/eco_2.odb $(SDC_FILES) flow/long_routes.tcl
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(ECO_LAST).odb
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
@@ -106,9 +105,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
 $(BUILD_DIR)/hold_%.odb: flow/hold.tcl flow/setup.tcl $(SRAM_FLOW_LIBS) $(SRAM_LEFS) | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	HOLD_MODE=$* $(STAGE_TIME) $(OPENROAD) flow/hold.tcl > $(LOG)/hold_$*.log 2>&1 || (tail -20 $(LOG)/hold_$*.log; exit 1)
 
-# hold on the routed database in each mode, with that mode's constraints
-$(BUILD_DIR)/eco_%.odb: flow/eco.tcl flow/setup.tcl $(SRAM_FLOW_LIBS) $(SRAM_LEFS) | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	ECO_MODE=$* $(STAGE_TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/eco_$*.log 2>&1 || (tail -20 $(LOG)/eco_$*.log; exit 1)
+# repair and route on the routed database, every mode and corner at once
+$(BUILD_DIR)/eco_%.odb: flow/eco_stage.sh flow/eco.tcl flow/eco_constraints.tcl flow/eco_extract.tcl flow/extract.tcl flow/setup.tcl $(SRAM_FLOW_LIBS) $(SRAM_LEFS) | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(STAGE_TIME) bash flow/eco_stage.sh $*
 
 $(BUILD_DIR)/%.odb: flow/%.tcl flow/setup.tcl $(SRAM_FLOW_LIBS) $(SRAM_LEFS) | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(STAGE_TIME) $(OPENROAD) flow/$*.tcl > $(LOG)/$*.log 2>&1 || (tail -20 $(LOG)/$*.log; exit 1)

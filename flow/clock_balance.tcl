@@ -1,4 +1,4 @@
-# Clock balance on the routed database, sourced by eco.tcl
+# Clock balance on the routed database, sourced by eco_balance.tcl and eco.tcl
 # The tree's pads are counted at the clock stage on placement estimates, which miss the detours
 # of the long hub branches on met3 and met4: in build B3 a FIFO word branch's hub net read
 # 0.25 pF at the clock stage and 0.60 pF at global route, and the branch, padded as early, came
@@ -14,6 +14,25 @@ set balance_roots {
   clk_dsp u_clock_controller_dsp.u_mode_mux.u_cell
   clk_smp u_clock_controller_smp.u_mode_mux.u_cell
   clk_fab u_clock_select.u_mode_mux.u_cell
+}
+
+# Every edit is also written to ::balance_log as a command that repeats it, so that the ECO
+# stage's timing session, which cannot time one mode's clock alone, makes the same edits on the
+# same database.
+set ::balance_log {}
+
+proc balance_remove_named {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock balance: pad $name not found"
+  }
+  balance_remove_pad $inst
+}
+
+proc balance_insert {cell load_pin location name net_name} {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] -location $location \
+    -buffer_name $name -net_name $net_name
+  lappend ::balance_log [list balance_insert $cell $load_pin $location $name $net_name]
 }
 
 proc balance_master {inst} {
@@ -89,6 +108,7 @@ proc balance_remove_pad {inst} {
   set block [ord::get_db_block]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]
+  lappend ::balance_log [list balance_remove_named [$inst getName]]
   set loads {}
   foreach iterm [$output getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -178,8 +198,8 @@ proc balance_clocks {{tag eco}} {
         set box [[$driver findITerm $pin] getBBox]
         set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
         for {set pad 0} {$pad < $pads} {incr pad} {
-          insert_buffer -buffer_cell $balance_pad_cell -load_pins [get_pins "[$driver getName]/$pin"] \
-            -location $location -buffer_name clock_leaf_pad_${tag}_$added -net_name clock_leaf_pad_${tag}_${added}_clock
+          balance_insert $balance_pad_cell "[$driver getName]/$pin" $location clock_leaf_pad_${tag}_$added \
+            clock_leaf_pad_${tag}_${added}_clock
           incr added
           incr round_added
         }
@@ -261,8 +281,8 @@ proc balance_shift {} {
       set box [[$entry getInst] getBBox]
       set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
       for {set pad 0} {$pad < $pads} {incr pad} {
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [balance_pin $entry] -location $location \
-          -buffer_name scan_pad_eco_${domain}_$added -net_name scan_pad_eco_${domain}_${added}_clock
+        balance_insert sky130_fd_sc_hd__clkbuf_16 "[[$entry getInst] getName]/[[$entry getMTerm] getName]" $location \
+          scan_pad_eco_${domain}_$added scan_pad_eco_${domain}_${added}_clock
         incr added
         incr round_added
       }

@@ -1,29 +1,64 @@
-# ECO stages, each on the one before: func, shift, capture, and setup, which repairs func again
-# with the func constraints. The func stage's clock balance moves clock edges after its own
-# extraction, and in build B3 func ended at -0.46 ns of setup on the combiner's pulse count,
-# which neither test-mode stage times.
-set stage $::env(ECO_MODE)
-set start [dict get {func detail_route shift eco_func capture eco_shift setup eco_capture} $stage]
-set mode [dict get {func func shift shift capture capture setup func} $stage]
+# ECO stage on the routed database: func, shift and capture at ss and ff in one session, so
+# that their repairs share one incremental route. Build B4 ran a stage for each mode and a last
+# setup stage, each with its own route: 77 to 94 minutes each, four in all (E10 to E13). The
+# session loads each mode's constraints as flow/eco_constraints.tcl wrote them, a scene for each
+# mode and corner with that corner's extraction of the starting database, and makes the clock
+# balance edits that flow/eco_balance.tcl counted with one mode loaded.
+set stage $::env(ECO_STAGE)
+set start $::env(ECO_START)
+set_thread_count $::env(THREADS)
+read_liberty $::env(LIB_SLOW)
+read_liberty $::env(LIB_FAST)
+foreach lib $::env(SRAM_FLOW_LIBS) {
+  read_liberty $lib
+}
 read_db $::env(BUILD_DIR)/$start.odb
-source flow/setup.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
-# parasitics of the routed wires
-# The previous stage's extraction at each corner's rules, as sign-off takes them (the kit's
-# maximum rules at the slow corner, its minimum rules at the fast one). Extraction in this
-# session would drop the router's patches before the router runs again, so it waits until the
-# database is written.
-source flow/extract.tcl
-read_corners $start
-report_worst_slack -max
-report_worst_slack -min
-report_tns -min
+# modes and scenes
+# The kit's maximum extraction rules go with the slow corner and its minimum rules with the fast
+# one, as sign-off takes them (flow/extract.tcl). The SRAMs have only a typical view, which
+# both corners share.
+set modes {func shift capture}
+read_spef -name max $::env(BUILD_DIR)/reports/${start}_max.spef
+read_spef -name min $::env(BUILD_DIR)/reports/${start}_min.spef
+foreach mode $modes {
+  set_mode $mode
+  read_sdc $::env(BUILD_DIR)/reports/${stage}_$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+set scenes {}
+foreach mode $modes {
+  define_scene ${mode}_slow -mode $mode -liberty [list $::env(LIB_SLOW) {*}$::env(SRAM_FLOW_LIBS)] -spef max
+  define_scene ${mode}_fast -mode $mode -liberty [list $::env(LIB_FAST) {*}$::env(SRAM_FLOW_LIBS)] -spef min
+  lappend scenes ${mode}_slow ${mode}_fast
+}
+# The platform's wire estimates, for the nets that the repairs change, go to each scene. Set
+# before the scenes exist, they were not sized for them, and the first estimate stopped the
+# session (an assertion in the estimator's layer values).
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set rc_lines [split [read $rc_file] "\n"]
+close $rc_file
+foreach scene $scenes {
+  foreach line $rc_lines {
+    if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+      eval "$line -corner $scene"
+    }
+  }
+}
+set_dont_use $::env(DONT_USE)
+
+proc report_scenes {} {
+  global scenes
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -min
+  foreach scene $scenes {
+    report_checks -scenes $scene -path_delay min_max -format end -group_path_count 1
+  }
+}
+report_scenes
 
 # connections and statuses before the repair
 proc connections {} {
@@ -100,40 +135,42 @@ set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental
-# clock balance on the extracted wires: leaves in func; in shift the leaves again, on the func
-# stage's own wires, and then the domains' scan_clk entries. In build B3 the func stage's balance
-# left the hrdata leaves of clk_fab 0.4 to 0.5 ns before the domain's middle (3.74 to 3.84 ns
-# against 4.21 ns), the same in every later stage. The nets that its pads and removed pads change have no extracted
-# wire until the stage's own extraction; the second pass times them on extracted wires, and the
-# shift, capture and setup stages repair hold and setup after it.
+
+# clock balance: the leaves in func, then the domains' scan_clk entries in shift
 source flow/clock_balance.tcl
-if {$stage eq "func"} {
-  balance_clocks
-} elseif {$stage eq "shift"} {
-  balance_clocks eco_shift
-  balance_shift
+foreach mode {func shift} {
+  set edits $::env(BUILD_DIR)/reports/${stage}_balance_$mode.tcl
+  if {[file exists $edits]} {
+    source $edits
+  }
 }
-# The setup stage, the last, first buffers the nets whose routes break a slew or capacitance
-# limit along their own route guides (flow/long_routes.tcl), since repair_design leaves them.
-# Its setup repair neither buffers nor removes buffers: in build B4 both moves build trees from
-# global routes that the ECO reroutes had left stale, and stopped the stage on E12 (RSZ-0074 on
-# gen_target[3].u_target_synth.sample_begins for buffering; a crash in stitchTrees for buffer
-# removal). Sizing and pin swaps took the same three endpoints from -0.077 ns to +0.092 ns in a
-# trial session on E12's extraction. The func, shift and capture stages run as before.
-set setup_moves {}
-if {$stage eq "setup"} {
-  source flow/long_routes.tcl
-  buffer_long_routes
-  set setup_moves {-skip_buffering -skip_buffer_removal}
+
+# Nets whose routes break a slew or capacitance limit are buffered along their own route guides
+# (flow/long_routes.tcl), since repair_design leaves them: in build B4, 104 pins over their slew
+# limit at ss in F7, on 12 nets routed around table 1.
+source flow/long_routes.tcl
+buffer_long_routes
+
+# Slew and capacitance on the extracted wires, with test_mode and scan_en free in every mode:
+# under a mode's case analysis the resizer leaves the nets that it makes constant alone (build
+# B2: scan enable pins at 3.3 ns of slew after extraction). The capacitance margin is 20%: in
+# F8 sign-off's extraction put table 0's dout1[11] at 28.2 fF against 27.56 fF, where the stage's
+# own extraction had read it under the 10% margin.
+set test_values [dict create func {0 0} shift {1 1} capture {1 0}]
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports {test_mode scan_en}]
 }
-if {$mode in {func capture}} {
-  # slew and capacitance on the extracted wires, which the global-route estimate undercounts on
-  # the long port nets and SRAM outputs, then setup on them. Capture repeats it, since its
-  # functional pulses time the SRAM read paths with the test-mode constraints.
-  repair_design_free $mode -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 {*}$setup_moves
+repair_design -slew_margin 10 -cap_margin 20
+foreach mode $modes {
+  set_mode $mode
+  foreach port {test_mode scan_en} value [dict get $test_values $mode] {
+    set_case_analysis $value [get_ports $port]
+  }
 }
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -repair_tns 100
+report_scenes
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -144,7 +181,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "eco $stage: $added cells added, $resized resized"
+puts "$stage: $added cells added, $resized resized"
 
 if {$added + $resized > 0} {
   # New and resized cells keep one site from their neighbours, so that no locked cell's pins
@@ -157,7 +194,7 @@ if {$added + $resized > 0} {
     }
   }
   if {"" in $moved || "NULL" in $moved} {
-    error "eco $stage: a new or resized cell is not in the timing graph"
+    error "$stage: a new or resized cell is not in the timing graph"
   }
   set_placement_padding -instances $moved -left 1 -right 1
   foreach inst [$block getInsts] {
@@ -178,7 +215,7 @@ if {$added + $resized > 0} {
   # the cells and goes on. With the tie cells unlocked instead, the router stopped on a flop's
   # reset pin with no access point (DRT-1231).
   if {[catch {check_placement -verbose} message]} {
-    puts "eco $stage: placement check failed ($message), see the cells above"
+    puts "$stage: placement check failed ($message), see the cells above"
   }
 
   # new routes for every net whose pins changed, moved or changed size
@@ -228,7 +265,7 @@ if {$added + $resized > 0} {
       incr signal_nets
     }
   }
-  puts "eco $stage: [dict size $changed] of $signal_nets signal nets to route again"
+  puts "$stage: [dict size $changed] of $signal_nets signal nets to route again"
   foreach name [dict keys $changed] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -238,10 +275,10 @@ if {$added + $resized > 0} {
   global_route -end_incremental
 
   # If the router still stops on a pin, every signal net is routed again, as before B5.
-  set route_args [list -output_drc $::env(BUILD_DIR)/reports/eco_${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
+  set route_args [list -output_drc $::env(BUILD_DIR)/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
   set route_start [clock seconds]
   if {[catch {detailed_route {*}$route_args} message]} {
-    puts "eco $stage: incremental route stopped ($message), every signal net is routed again"
+    puts "$stage: incremental route stopped ($message), every signal net is routed again"
     foreach net [$block getNets] {
       if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -249,10 +286,10 @@ if {$added + $resized > 0} {
     }
     detailed_route {*}$route_args
   }
-  puts "eco $stage: detailed route took [expr {[clock seconds] - $route_start}] s"
+  puts "$stage: detailed route took [expr {[clock seconds] - $route_start}] s"
   for {set round 1} {$round <= 2} {incr round} {
     set violations [check_antennas]
-    puts "eco $stage antenna round $round: $violations nets over a ratio"
+    puts "$stage antenna round $round: $violations nets over a ratio"
     if {$violations == 0} {
       break
     }
@@ -283,11 +320,4 @@ check_antennas
 report_design_area
 
 global_connect
-write_db $::env(BUILD_DIR)/eco_$stage.odb
-
-# parasitics for the next stage
-extract_corners eco_$stage
-read_corners eco_$stage
-report_worst_slack -max
-report_worst_slack -min
-report_tns -min
+write_db $::env(BUILD_DIR)/$stage.odb

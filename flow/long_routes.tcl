@@ -23,7 +23,7 @@ set route_buffer_cell sky130_fd_sc_hd__buf_8
 # Pins over a slew or capacitance limit on the extracted wires, from the timer's report.
 # Every line of the report must parse; a line that does not stops the stage.
 proc electrical_violators {slew_floor} {
-  set file $::env(BUILD_DIR)/reports/eco_setup_electrical_before.rpt
+  set file $::env(BUILD_DIR)/reports/$::env(ECO_STAGE)_electrical_before.rpt
   report_check_types -max_slew -max_capacitance -violators -digits 3 > $file
   set stream [open $file]
   set text [read $stream]
