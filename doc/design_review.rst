@@ -233,10 +233,18 @@ Second reading
        crossing updates and RAM selects first, and the registers reset only
        after the far ends acknowledge. Test mode keeps the direct path.
      - sign-off's crossings check, which holds each reset port to the
-       two-flop port synchronizer of its reset controller (passed in run F8).
-       The order of blocking, acknowledge and reset is not covered yet.
-       Zero-delay simulation at the ports cannot show it, and no test of the
-       reset controller at its own ports exists yet.
+       two-flop port synchronizer of its reset controller (passed in run F8),
+       and the reset order test (``make check-reset-order``) at the reset
+       controllers' own ports. It resets each domain alone, in long and short
+       pulses and all three at once, with port edges from 3 ns before to 3 ns
+       after a clock edge, and checks that the crossing hold rises first, that
+       registers reset only two edges after both acknowledges while the far
+       ends hold, that crossings reopen only after the acknowledges fall, and
+       that in test mode each port drives its reset directly. It fails on a
+       controller that never blocks (selftest). The simulation has no delays,
+       so an edge at the clock edge shows the simulator's ordering, not
+       metastability, and the far ends' own logic while they hold is not
+       checked there.
 
 Review of the changed plan
 --------------------------
@@ -773,3 +781,106 @@ them met the budget, so insertion stays open (row T1).
      - minor
      - Each macro clock pin now has a leaf of its own from its tap.
      - trial C20: 0.47 ns from that leaf to ``u_record_b0_0`` clk0.
+
+Review of the clock structure's return to build B4
+--------------------------------------------------
+
+Trial C20 failed once routed (build B5), and the clock structure section went
+back to the structure of build B4 with leaves split at 260 um, and the routed
+balance was moved into one ECO stage that counts it with one mode loaded and
+repeats its edits in a session that loads every mode. The changed section was
+reviewed again, with only the requirements and the plan, by working concrete
+cases. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The stage table's budget and "How" columns describe C20, not the
+       structure that the flow builds, whose leaf stage (1.25 to 1.27 ns) is
+       three times the 0.4 ns row.
+     - major
+     - The text before the table now says which columns belong to C20 and
+       that the B4 column is the built structure.
+     - the clock structure section. A budget for B4's structure itself is
+       not written: it misses 3.5 ns by construction (row T1).
+   * - W2
+     - The section called F8 signed off while insertion is over 3.5 ns and
+       F8's FIFO leaves were 150 to 156 ps against 150 ps.
+     - critical
+     - The text now gives F8's routed skew and insertion figures and says
+       that insertion stays open. The derated figure is not given: our clock
+       report reads latencies without the 5% derate.
+     - the clock structure section; signoff/pending (clock-insertion).
+   * - W3
+     - At 5.9 ns of ``clk_smp`` insertion only about 1.7 ns remains of the
+       DAC output's 7.87 ns for clock-to-output and wire.
+     - major
+     - None in the structure; sign-off times the DAC ports in every mode.
+     - trial session on D5 (build B4), func at ss: ``dac_q[10]`` met by
+       0.23 ns; F8's slack group passed the ports.
+   * - W4
+     - A leaf that drives registers and an SRAM clkbuf_8 is no leaf by the
+       balance's definition, so its registers escape every balance.
+     - major
+     - None needed on B4's structure: the SRAM buffer takes its input from
+       the net ahead of the leaf.
+     - a query of every clock net on D5 (build B4): only the two controller
+       port nets mix registers and a gate; no leaf net mixes registers and a
+       buffer.
+   * - W5
+     - The 260 um split rests on the FIFO leaves alone and looks at spread,
+       not load; new leaf buffers on a late branch's net can move the
+       domain's latest leaf later.
+     - minor
+     - Not changed. The clock report and sign-off's clock-pin slew check at
+       tt judge the result.
+     - build B6's clock stage and sign-off run. Not covered yet.
+   * - W6
+     - The balance's second and third rounds run on estimates for the nets
+       the pads cut, and nothing after the ECO route measures skew again.
+     - major
+     - Not changed in the stage. The clock report of ``make signoff`` measures
+       skew in every mode at ss and ff on sign-off's extraction of the final
+       database.
+     - the clock report on the final database. Not yet run on an ECO stage
+       of this form.
+   * - W7
+     - The routed balance is counted at ss alone, so a leaf padded with cells
+       against a late wire detour may part from it at ff; capture is never
+       counted.
+     - major
+     - Capture follows func: below the mode mux its tree is func's, and the
+       controller's gate and mux are common to the domain. ff is judged, not
+       balanced.
+     - the clock report at ff in every mode (F8: every domain met at ff).
+   * - W8
+     - Aligning the domains' shift centres to one pad (0.22 ns) lets the
+       spread over every ``scan_clk`` register reach 0.82 ns.
+     - major
+     - Same as V18: not changed; the clock report holds every ``scan_clk``
+       register to 0.6 ns.
+     - our clock report in shift (F8: 0.342 ns at ss).
+   * - W9
+     - The stage rows do not add up to B4's totals, "about six stages" holds
+       only at 0.4 ns a stage, and a gated branch is a gate and a buffer
+       level deeper than an ungated one.
+     - minor
+     - The text now gives four to six stages and says that the B4 rows leave
+       out the tap ahead of the gate. The gated branch's depth is left as the
+       tree builder makes it.
+     - the clock structure section.
+   * - W10
+     - The controller's flops sit about 5.5 ns before their domain, and the
+       ``clk_fab`` trunk has no controller mux to start beside.
+     - minor
+     - The clock report already lists the controller's flops apart (row V10);
+       the text now says that the ``clk_fab`` trunk starts at the clock
+       select's mode mux.
+     - our clock report.

@@ -695,9 +695,12 @@ than the wire's own delay. At the clock stage of build B4 a clkbuf_16 took
 to 0.61 ns. We therefore plan the tree by stages. The budget below counts each
 stage of the latest register's clock path in capture, where the controller's
 gate and scan mux lie on the path, at the slow corner on the placement estimate
-of the clock stage. The last column is the best trial of this structure so
-far, C20 on build B4's placement (run record clock-stages), at each clock's
-latest register in capture.
+of the clock stage. The column for build B4 is the structure that the flow
+builds (described after the table); the budget, the last column and the column
+"How" belong to trial C20 on build B4's placement (run record clock-stages),
+the best of four trials of a shorter structure, which the flow does not build
+(see below). The B4 rows leave out the tap stage ahead of the gate, so they add
+up to 0.15 to 0.17 ns less than B4's totals (design review row V13).
 
 .. list-table::
    :header-rows: 1
@@ -752,39 +755,49 @@ latest register in capture.
      - 5.39, 4.95
      -
 
-The structure does not meet the budget yet. In C20 the trunk alone takes
-1.3 to 1.75 ns, because a clkbuf_16 takes 0.6 to 0.7 ns at 2 mm of wire and
-the L-shaped route to a hub at the registers' median runs past the far
-registers and back. A tap that drives its whole 600 um bin takes up to 1.0 ns,
-and a gated branch that is early against the latest one still ends late by a
-fraction of a pad. At 0.4 to 0.7 ns a stage, 3.5 ns leaves room for about six
+The structure does not meet the budget. In C20 the trunk alone takes 1.3 to
+1.75 ns, because a clkbuf_16 takes 0.6 to 0.7 ns at 2 mm of wire and the
+L-shaped route to a hub at the registers' median runs past the far registers
+and back. A tap that drives its whole 600 um bin takes up to 1.0 ns, and a
+gated branch that is early against the latest one still ends late by a
+fraction of a pad. At 0.4 to 0.7 ns a stage, 3.5 ns leaves room for four to six
 stages after the controller, against eight to ten now. These figures are
-placement estimates without the 5% derate on the clock path, and the routed
-database adds its detours, so the budget has to be met with margin at the
-clock stage.
+placement estimates without the 5% derate on the clock path.
 
-The plan's earlier budget of 0.8 ns for the controller, 1.4 ns for a trunk and
-1.1 ns for the leaf trees left out the hub and the gate, and the stock tree
-builder alone did not meet it. Its trial runs also hung every clock gate below
-a leaf buffer, which left gated registers up to 2.9 ns behind the rest of their
-domain.
+C20 was routed in build B5 and failed there. Its gates drove up to 32
+registers each, and its taps drove clusters of up to 24, directly. A net that
+drives register clock pins is a leaf net to the global router, which gives it
+the signal layers: B5's 183 gated nets averaged 406 um, 85% of it on met1 and
+met2, and a gate with a 1.25 ns input edge took 1.39 ns. ``clk_dsp``'s
+arrivals spread by 1.68 ns, and setup read -1.92 ns on B5's own extraction
+(run record build-b5). The placement estimate gives a leaf net met1's
+resistance too, but not the detours of the routes that the router then chose.
+In build B4 the tree builder built the trees below the gates, and its 64 gated
+nets averaged 25 um. The flow therefore builds B4's structure, described below.
+Its sign-off run F8 met every skew target (at ss 0.271 ns for ``clk_dsp``,
+0.217 ns for ``clk_smp``, 0.073 ns for ``clk_fab`` and 0.342 ns over every
+``scan_clk`` register in shift), and its insertion, 5.54 and 5.23 ns in func
+and 6.14 and 5.80 ns in capture at ss on the routed wires, misses the
+requirement's 3.5 ns, which stays open (design review row T1): four trials of a shorter structure, C17 to C20,
+missed 3.5 ns at the clock stage, and the one routed broke skew.
 
 Each clock controller is placed in the rows just under its PLL pin, so the PLL
-net is a few microns long, and the pin drives the controller's four flops, its
-gate and its output mux directly. A script of our own
-(``flow/clock_trunks.tcl``) then builds one trunk for each of ``clk_dsp``,
-``clk_smp`` and ``clk_fab``:
+net is a few microns long. The PLL pin drives one clkbuf_16 beside it, which
+feeds the controller's four flops and its output mux, so that no register hangs
+on the port net. A script of our own (``flow/clock_trunks.tcl``) then builds
+one trunk for each of ``clk_dsp``, ``clk_smp`` and ``clk_fab``:
 
-* a clkbuf_16 beside the controller's output mux, and repeaters at most 2 mm
-  (about 0.43 pF of met3) apart along an L-shaped route, first upright on met4 and then across on met3,
+* a clkbuf_16 beside the controller's output mux (for ``clk_fab``, the clock
+  select's mode mux), and repeaters at most 2 mm
+  apart along an L-shaped route, first upright on met4 and then across on met3,
   to a hub at the median position of the domain's registers. Where the across
   segment at that height would pass over a macro, it runs instead at the
   nearest height that clears every macro by 30 um, and the hub moves with it,
   because the macros obstruct met1 to met4 and the router cannot take the
   trunk's wide wire over them. The upright segment must clear every macro too,
   and may run in a channel between two;
-* at the hub, one clkbuf_16 for the taps and gate taps of each bin, with
-  repeaters at most 2 mm apart on the way to each, placed clear of the macros;
+* at the hub, one clkbuf_16 for every two taps, each driving its taps in one
+  direction;
 * a tap (clkbuf_16) at the centroid of each 600 x 600 um bin of ungated
   registers and macro clock pins, where a bin of fewer than 24 sinks joins the
   nearest larger one;
@@ -792,46 +805,53 @@ gate and its output mux directly. A script of our own
   drives the gates directly. Every gate is an sdlclkp_4, so that a gated
   branch is one gate deeper than an ungated one and no more.
 
-A clock gate with more than 32 registers is cloned first. Its registers are
-halved across their wider spread until each part has at most 32, and each part
-gets its own gate on the same enable and test enable, placed at the part's
-centroid. The estimator's datapath gate (1,678 registers) becomes 64 gates of
-about 26, and each target's accumulator gate (315) becomes 16.
+A clock gate with more than 200 registers is cloned first. Its registers are
+halved across their wider spread until each part has at most 200, and each
+part gets its own gate on the same enable and test enable, placed at the part's
+centroid. The estimator's datapath gate (1,678 registers) becomes 16 gates of
+about 105, and each target's accumulator gate (315) becomes two.
 
 The trunk nets, from the controller's mux to the hub, carry a double-width,
 double-spacing rule on met3 and met4. The hub's branches to the taps do not,
 because with the rule they overflowed global routing where they cross the
-macros' pin rows. Below each tap the registers are halved across their wider
-spread into clusters of at most 24, each with a clkbuf_16 at its centroid, and
-every macro clock pin gets a clkbuf_16 of its own at the pin, so that a
-register or macro is one leaf below its tap. Each gate drives its own
-registers. The tree builder (``clock_tree_synthesis -clk_nets``) builds only
-the ``clk_fab`` and ``scan_clk`` port trees. Finally the script times every
-branch at the slow corner against the domain's latest branch median and puts
-clkbuf_16 pads ahead of each tap or gate whose median register is early, one
-pad for each 0.33 ns it lacks, rounded down a quarter pad so that no branch
-passes the latest one, in two rounds. A lightly loaded clkbuf_16 is about
-0.22 ns, but a chain of pads legalized around one spot comes out slower, and
-counting 0.22 ns a pad overshot the latest branch in the second round.
+macros' pin rows. The tree builder then builds the leaf trees below the taps and below
+every gate (``clock_tree_synthesis -clk_nets``). An SRAM clock pin that shares
+its leaf with registers then gets a clkbuf_8 of its own at the pin, because the
+pin's load on a shared leaf slowed the leaf's register edges past 150 ps at the
+typical corner. The new buffer takes its input from the leaf's net or from the
+net ahead of the leaf buffer, whichever puts the macro nearer the leaf's
+registers at the slow corner. Finally the script times every branch at the slow
+corner against the domain's latest branch median and puts clkbuf_16 pads ahead
+of each tap or gate whose median register is early, one pad for each 0.33 ns it
+lacks, rounded to the nearest pad, in two rounds. A lightly loaded clkbuf_16 is
+about 0.22 ns, but a chain of pads legalized around one spot comes out slower,
+and counting 0.22 ns a pad overshot the latest branch in the second round.
 
-Before the pads, any leaf, tap or gate whose registers spread over more than
-400 um, or whose buffer stands more than 200 um from their centroid, gets one
-clkbuf_16 at the centroid of each part of its registers within 400 um. After
-the branch pads, every leaf (a buffer or gate whose loads are all registers or
-macro clock pins) is timed at the slow corner, and each leaf whose median
-register is early against the domain's latest leaf median (fixed in the first
-round) gets clkbuf_2 pads ahead of its driver, about 0.26 ns each, the count
-rounded down a quarter pad, in up to three rounds, so that the leaves approach
-the target from below.
+Before the pads, any leaf whose buffer stands more than 130 um from its
+registers' centroid, or whose registers spread over more than 260 um (half
+perimeter), is replaced by one clkbuf_16 at the centroid of each part of its
+registers within 260 um, fed from the net ahead of it. In F8 the async FIFO's
+word leaves, clkbuf_16 with 15 to 22 registers over 275 to 320 um, gave their
+registers 150 to 156 ps of edge at the typical corner against 150 ps, under
+the earlier limit of 400 um; the tree builder's own buffer positions
+follow its topology, not the registers. After the branch pads, every leaf (a
+buffer or gate whose loads are all registers or macro clock pins) is timed at
+the slow corner, and each leaf whose median register is early against the
+domain's latest leaf median (fixed in the first round) gets clkbuf_2 pads ahead
+of its driver, about 0.26 ns each, the count rounded down a quarter pad, in up
+to three rounds, so that the leaves approach the target from below.
 
 Pads counted on placement estimates miss the hub branches' detours on met3 and
-met4, so the func ECO stage (``flow/clock_balance.tcl``) balances again on the
-routed database, with the previous stage's extraction at the kit's maximum
-rules: a chain of branch pads whose leaves' middle is later than the domain's
-middle leaf loses pads, a late leaf loses its own leaf pads, and every early
-leaf gets clkbuf_2 pads against the domain's latest leaf, as at the clock
-stage. The shift ECO stage aligns the domains' ``scan_clk`` spreads again in
-the same way as the shift hold stage below, on the extracted wires.
+met4, so the first ECO stage (``flow/clock_balance.tcl``, counted by
+``flow/eco_balance.tcl``) balances again on the routed database, with the
+detailed route's extraction at the kit's maximum rules and the func
+constraints alone: a chain of branch pads whose leaves' middle is later than
+the domain's middle leaf loses pads, a late leaf loses its own leaf pads, and
+every early leaf gets clkbuf_2 pads against the domain's latest leaf, as at
+the clock stage. Then, with the shift constraints alone, it aligns the
+domains' ``scan_clk`` spreads again in the same way as the shift hold stage
+below. The stage's repair session makes the same edits before it repairs
+every mode.
 
 In shift every register takes ``scan_clk``, which enters ``clk_dsp`` and
 ``clk_smp`` at the controllers' scan muxes under the PLL pins and ``clk_fab``

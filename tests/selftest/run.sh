@@ -41,6 +41,13 @@ expect fail record_reads_every_state 'made [0-9]+ record macro reads' \
   python3 tests/record_reads/run.py --replace rtl/host_registers.sv="$work/host_registers_every_state.sv" \
     --work "$work/record_reads"
 
+# reset controller that never blocks the crossings
+sed 's/assign crossing_hold = state\[1\] & ~test_mode;/assign crossing_hold = 1'"'"'b0;/' rtl/reset_sync.sv \
+  > "$work/reset_sync_no_blocking.sv"
+expect fail reset_order_no_blocking 'registers in reset with crossing_hold at 0' \
+  python3 tests/reset_order/run.py --replace rtl/reset_sync.sv="$work/reset_sync_no_blocking.sv" \
+    --work "$work/reset_order"
+
 # toy chains: sound, one scan enable tied low, one flop left out of the list
 for fault in none scan_enable chain_file; do
   python3 tests/selftest/toy_chains.py --fault "$fault" "$work/toy_$fault.v" "$work/toy_${fault}_chains.txt"
