@@ -51,7 +51,7 @@ LOG = $(BUILD_DIR)/logs
 # wall time of each stage, appended to logs/stage_times.txt
 STAGE_TIME = /usr/bin/time -f "$(notdir $@) %e s" -a -o $(LOG)/stage_times.txt
 
-.PHONY: all synth floorplan place cts hold route eco gds ci early signoff selftest selftest-clocks clock-report check-clock-controller check-fourstate check-record-reads check-reset-order route-detours check-scan-shift selftest-simulation check-placed check-modes check-floorplan check-supplies image image-routed clean
+.PHONY: all synth floorplan place cts hold route eco gds ci early signoff selftest selftest-clocks clock-report check-clock-controller check-fourstate check-record-reads check-reset-order check-same-cycle route-detours check-scan-shift selftest-simulation check-placed check-modes check-floorplan check-supplies image image-routed clean
 .DELETE_ON_ERROR:
 
 all: $(BUILD_DIR)/final.gds
@@ -207,7 +207,7 @@ signoff: $(BUILD_DIR)/final.gds $(SRAM_FLOW_LIBS)
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD_DIR)/final.odb || { echo "$$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF_DIR=$(BUILD_DIR)/signoff/parasitics || { echo "clock-report failed"; status=1; }; \
-	for check in check-scan-shift check-fourstate check-clock-controller check-record-reads check-reset-order selftest selftest-clocks selftest-simulation; do \
+	for check in check-scan-shift check-fourstate check-clock-controller check-record-reads check-reset-order check-same-cycle selftest selftest-clocks selftest-simulation; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -236,6 +236,9 @@ check-scan-shift:
 
 check-reset-order:
 	python3 tests/reset_order/run.py --work $(TEST_DIR)/reset_order
+
+check-same-cycle:
+	python3 tests/same_cycle/run.py --work $(TEST_DIR)/same_cycle
 
 selftest-simulation:
 	SELFTEST_WORK=$(TEST_DIR)/selftest bash tests/selftest/run.sh

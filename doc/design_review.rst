@@ -382,11 +382,19 @@ Review of the changed plan
        bank freed mid-pulse, torn FIT reads).
      - minor
      - Each outcome is stated in the interface description.
-     - not covered yet. None of the five events occurs in any bench run. A fit
-       load and a pulse start are never closer than 97 ``clk_dsp`` cycles, no
-       enable write or hold request meets an echo start or a bank choice, no
-       bank is freed during a pulse, and no run checks a set of FIT reads for
-       tearing.
+     - the same-cycle test (``make check-same-cycle``, Verilator), which
+       aims its port timing until each event falls in one cycle and judges the
+       outcome at the ports: a pulse start in a fit's load cycle (its echo uses
+       the fit before in all 64 words), a TARGET_ENABLE write in an echo's
+       first-sample cycle (enabling gives a silent echo, disabling lets the
+       first word alone through), HOLD as capture chooses a bank (granted for
+       the other estimated bank, or after the next fit), a bank freed at sample
+       215 of a pulse that began with none (that pulse is dropped), and 135
+       sets of FIT reads over 12 fits (6 torn, each old then new). Each of five
+       mutated RTL copies fails its own event; a start that takes the new fit
+       fails it in selftest-simulation. The bench reads internal signals only
+       to aim; with both banks estimated, the hold case cannot tell a missing
+       exclusion of the chosen bank.
    * - C14
      - The start comparison and the outcome of a DELAY below 128 were not
        stated.

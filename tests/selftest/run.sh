@@ -48,6 +48,16 @@ expect fail reset_order_no_blocking 'registers in reset with crossing_hold at 0'
   python3 tests/reset_order/run.py --replace rtl/reset_sync.sv="$work/reset_sync_no_blocking.sv" \
     --work "$work/reset_order"
 
+# target synthesizer whose pulse start takes a fit loaded in the same cycle
+mkdir -p "$work/rtl_fit_and_start"
+cp rtl/*.sv "$work/rtl_fit_and_start/"
+sed -e 's/next_length <= pending_length;/next_length <= fit_load ? fit_length : pending_length;/' \
+  -e 's/next_frequency <= pending_frequency;/next_frequency <= fit_load ? fit_start : pending_frequency;/' \
+  -e 's/next_slope <= pending_slope;/next_slope <= fit_load ? fit_slope : pending_slope;/' \
+  rtl/target_synth.sv > "$work/rtl_fit_and_start/target_synth.sv"
+expect fail same_cycle_fit_and_start '^FAIL fit_and_start: ' \
+  python3 tests/same_cycle/run.py --rtl "$work/rtl_fit_and_start" --work "$work/same_cycle"
+
 # toy chains: sound, one scan enable tied low, one flop left out of the list
 for fault in none scan_enable chain_file; do
   python3 tests/selftest/toy_chains.py --fault "$fault" "$work/toy_$fault.v" "$work/toy_${fault}_chains.txt"
