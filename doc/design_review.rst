@@ -488,13 +488,15 @@ run C9 and our clock report.
        (build B4) 5.56 and 5.24 ns at the slow corner in func, 6.17 and
        5.81 ns in capture, 2.06 and 1.92 ns at the fast corner; run F8 5.54
        and 5.23 ns in func, 6.14 and 5.80 ns in capture, 2.05 and 1.92 ns at
-       the fast corner The stage budget of the clock structure section
+       the fast corner. The stage budget of the clock structure section
        and its trials at the clock stage on B4's placement (run record
        clock-stages) took the worst of func and capture from 5.98 ns (B4's
        clock stage) to 5.39 ns in trial C20 on the placement estimate; not
        met. Routed in build B5 (run D6), that structure's gate taps and gated
        nets took up to 1.7 ns a stage on the lower metals and ``clk_dsp``
-       spread by 1.68 ns.
+       spread by 1.68 ns. The flow builds B4's structure again (run C22);
+       insertion stays open in signoff/pending with F8's routed figures and
+       C20's estimate as the best of four trials.
    * - T2
      - In shift ``scan_clk`` runs 3 to 4 mm from the south edge to the
        controllers' scan muxes under the PLL pins, while ``clk_fab`` registers

@@ -881,3 +881,47 @@ figure.
      - -
      - 57 min
      - build-b5
+   * - C22
+     - as P8, flow of ``f060839``
+     - B6 clock stage on P8's placement: B4's structure again, leaves split at 260 um (30 wide leaves replaced by 61 buffers)
+     - -0.21
+     - -0.21
+     - +0.05
+     - -
+     - -
+     - -
+     - 366 s
+     - eco-single-stage
+   * - G11
+     - as C22
+     - B6 global route with repair and five antenna iterations
+     - -1.63
+     - -289.04
+     - -0.06
+     - 0
+     - -
+     - -
+     - 1,862 s (8 threads, beside E17)
+     - eco-single-stage
+   * - D7
+     - as C22
+     - B6 detailed route and three antenna rounds
+     - -2.42 (own extraction, func)
+     - -
+     - -0.17 (own extraction, shift)
+     - -
+     - 0 router violations, 11 antenna nets
+     - -
+     - 104 min (8 threads, beside E17)
+     - eco-single-stage
+   * - E17
+     - D5 (build B4), eco_stage.sh of ``d3a5c77``
+     - one ECO stage for func, shift and capture at ss and ff on D5: 1,650 clock pads, 1,837 cells added, 14,461 nets routed again, two antenna rounds
+     - -0.06 (own extraction, func)
+     - -0.06
+     - +0.02 (own extraction, func)
+     - -
+     - 0 router violations, 6 antenna pins
+     - 631,180
+     - 135 min (6 threads)
+     - eco-single-stage
