@@ -46,3 +46,18 @@ fi
 $openroad flow/eco.tcl > "$log/$stage.log" 2>&1 || fail "repair and route" "$log/$stage.log"
 [ -s "$build/$stage.odb" ] || fail "repair and route (no database written)" "$log/$stage.log"
 $openroad flow/eco_extract.tcl > "$log/${stage}_extract.log" 2>&1 || fail "extraction" "$log/${stage}_extract.log"
+
+# every mode's slack on the stage's own extraction
+# In trial E17 the extraction's figures covered func alone, and sign-off then found hold missed
+# in shift at ff (run F9).
+pids=()
+for mode in func shift capture; do
+  ECO_START=$stage ECO_STAGE=${stage}_routed THREADS=2 ECO_CONSTRAINTS_MODE=$mode \
+    $openroad flow/eco_constraints.tcl > "$log/${stage}_routed_$mode.log" 2>&1 &
+  pids+=("$!")
+done
+for index in 0 1 2; do
+  mode=$(echo func shift capture | cut -d' ' -f$((index + 1)))
+  wait "${pids[$index]}" || fail "timing of $mode after the route" "$log/${stage}_routed_$mode.log"
+  grep '^eco constraints' "$log/${stage}_routed_$mode.log" | sed "s/^eco constraints/$stage routed/"
+done

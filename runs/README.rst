@@ -925,3 +925,25 @@ figure.
      - 631,180
      - 135 min (6 threads)
      - eco-single-stage
+   * - F9
+     - hybrid: E17 on B4's netlist (RTL ``6f522e5``), checks and constraints of ``e580084``
+     - sign-off run, SIGNOFF FAIL (rtl, gatesim and record from the hybrid; crossings from a stale entry; one open trunk net)
+     - -0.060 (func, capture)
+     - -0.060
+     - -0.067 (shift, ff)
+     - -
+     - 2 met4 minimum-area shapes, 1 open net
+     - 564,700 (sign-off)
+     - 69 min (4 threads)
+     - eco-single-stage
+   * - E18
+     - as C22, eco_stage.sh of ``e580084``
+     - B6's ECO stage: repair read setup +0.08 ns and hold +0.05 ns before the route; its incremental global route had not ended after 56 min
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped with the session
+     - eco-single-stage

@@ -140,3 +140,87 @@ On B6's detailed route (D7), at 10 threads beside the sign-off run F9 at 4:
        the six scenes
    * - detailed route
      - 17,216 of 58,364 nets
+   * - incremental global route of the changed nets
+     - had not ended after 56 minutes (00:22 to 01:18), on one thread,
+       disabling the wide rule on 41 clock pad nets to ease congestion
+       (GRT-0273); in E17 the same step took a few minutes
+
+B6's stage was still in its incremental global route when this record was
+written, and it ends with the session, so B6 has no ECO result and no
+sign-off run. B6 reached D7 with a ``clk_dsp`` leaf spread of 1.5 ns against
+1.17 ns for D5, and with slow long nets: the worst path at D7 runs from
+``u_combiner.issue_ready`` to target 4's ``active_gain[5]`` through a
+nand2_4 with 0.50 pF of load (2.02 ns of edge) and an inv_2 that takes
+3.0 ns, and its capture clock is 1.25 ns earlier than its launch clock. Both
+are what the stage's balance and design-rule repair act on, and the repair
+session read +0.08 ns of setup after them, on its estimates for the changed
+nets. Why the incremental route of B6's changed nets congested where E17's
+did not is not traced yet.
+
+F9: sign-off run on E17
+-----------------------
+
+``make signoff THREADS=4`` on E17, in a worktree of ``e580084``, with make told
+to take D5, the chains database and the synthesized netlist as they were
+(``-o``), since they come from build B4. F9 is therefore a hybrid: its
+netlist and layout are B4's, from the RTL of ``6f522e5``, and its RTL,
+constraints and checks are this commit's. It ended ``SIGNOFF FAIL``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL oakengates (not signed off): 17 passed; failed: gatesim, rtl, crossings, routing, drc,
+   lvs, parasitics, slack, record; open: antenna, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - F9
+     - Cause
+   * - rtl, gatesim, record
+     - ``u_adc_capture.gate_blocked`` differs from the RTL; ``reset_smp``
+       fails at DAC word 150 on both netlists; 24 exceptions against 22
+       recorded
+     - the hybrid: B4's netlist predates the RTL fix of ``cff9920`` (capture
+       waits for the DAC after a reset) and the capture constraints of
+       ``153e9e1``
+   * - crossings
+     - the entry for the scan chain ends in capture matches nothing
+     - stale since ``153e9e1``, which bounds ``scan_out`` in capture as an
+       asynchronous port; the entry is removed
+   * - routing, lvs, parasitics, drc
+     - ``clock_trunk_smp_1_clock`` open (``clock_trunk_smp_1/X`` does not
+       reach ``clock_trunk_smp_2/A``), with two met4 minimum-area shapes at
+       (2243.42, 626.62) and (2243.42, 649.06) um
+     - the ECO stage's route of a trunk net with the wide rule; the router
+       and its check reported 0 violations. Not traced yet
+   * - slack
+     - setup -0.060 ns in func and capture (target 3, ``phase[0]`` to
+       ``phase[31]``); hold -0.067 ns in shift at ff (19 endpoints) and
+       -0.013 ns at tt (3)
+     - the stage's own extraction read func alone after the route (setup
+       -0.06 ns, hold +0.02 ns), so nothing checked shift's hold on the
+       routed wires
+   * - electrical, antenna, clocks
+     - 12 slew pins at 1.59 ns against 1.5 ns and 1 capacitance pin; 6
+       antenna nets; 41 clock pins over 150 ps at tt (F8: 52)
+     - the slew pins are on antenna diode nets, and the clock pins are on
+       B4's leaves, which were split at 400 um
+   * - DRC otherwise, IR, power, equivalence, bench, coverage, mutants
+     - pass; 125.2 mW
+     -
+
+What F9 shows of the single stage: it ends close to the four stages of F8 in
+setup (-0.060 against -0.034 ns), misses hold in shift at ff because its
+figures after the route covered func alone, and broke one trunk net. The
+stage's extraction step should report every mode, and the trunk's open must
+be traced, before a whole build relies on it.
+
+After F9 the stage times every mode on its own extraction at its end
+(``flow/eco_stage.sh``). Run on E17's database, that step reads what sign-off
+found: setup -0.057 ns in func and capture, hold +0.023 ns in func and
+capture and -0.064 ns in shift. The repair session had read +0.05 ns of hold
+in shift on its estimates for the changed nets, so a second stage
+(``ECO_ROUNDS=2``), on the first one's extraction, is the next thing to try
+for the shift misses. The crossings entry above was removed, and
+``signoff run --only crossings`` on F9's database then passes.

@@ -29,16 +29,6 @@ modes = ["capture"]
 from = ["rst_dsp_n", "rst_smp_n", "rst_fab_n"]
 reason = "with test_mode high each reset controller passes its port straight to the reset pins of its domain, past the synchronizer and the handshake, so the tester drives reset directly; the patterns must change the reset ports only while the capture clocks are stopped"
 
-# scan chain ends in capture
-# The stitching picks each chain's last flop by placement, so the entry names every register and
-# holds it to the scan_out ports.
-[[crossing]]
-scheme = "other"
-modes = ["capture"]
-from = ["*"]
-to = ["scan_out"]
-reason = "the last flop of each clk_dsp or clk_smp scan chain drives its scan_out port; the tester strobes scan_out only in shift, when every chain runs on scan_clk, and the two capture pulses are PLL clocks after which the controllers keep the gate shut, so nothing samples scan_out against scan_clk while these flops are on their PLL clock"
-
 # bank ready toggles, clk_smp to clk_dsp
 [[crossing]]
 scheme = "synchroniser"
