@@ -210,6 +210,17 @@ constraints and checks are this commit's. It ended ``SIGNOFF FAIL``:
      - pass; 125.2 mW
      -
 
+The open trunk net was routed again by the stage: its wire has 306 paths in
+``eco_1.odb`` against 200 in D5 and 202 after B4's last stage, whose route
+F8 passed. The net is a neighbour of new cells and keeps the trunks' wide
+rule, which the antenna rounds lift and put back around their repair; which
+step left it open is not traced.
+
+.. image:: routed-f9.png
+   :width: 480
+
+The picture is F9's GDS, metals 1 to 4 (``make image-routed``).
+
 What F9 shows of the single stage: it ends close to the four stages of F8 in
 setup (-0.060 against -0.034 ns), misses hold in shift at ff because its
 figures after the route covered func alone, and broke one trunk net. The
