@@ -938,12 +938,12 @@ figure.
      - eco-single-stage
    * - E18
      - as C22, eco_stage.sh of ``e580084``
-     - B6's ECO stage: repair read setup +0.08 ns and hold +0.05 ns before the route; its incremental global route had not ended after 56 min
+     - B6's ECO stage: repair read setup +0.08 ns and hold +0.05 ns before the route; its incremental global route had not ended after 75 min, and the stage was stopped
      - -
      - -
      - -
      - -
      - -
      - -
-     - stopped with the session
+     - stopped
      - eco-single-stage

@@ -141,13 +141,13 @@ On B6's detailed route (D7), at 10 threads beside the sign-off run F9 at 4:
    * - detailed route
      - 17,216 of 58,364 nets
    * - incremental global route of the changed nets
-     - had not ended after 56 minutes (00:22 to 01:18), on one thread,
-       disabling the wide rule on 41 clock pad nets to ease congestion
-       (GRT-0273); in E17 the same step took a few minutes
+     - had not ended after 75 minutes, on one thread, disabling the wide
+       rule on 50 clock nets to ease congestion (GRT-0273); in E17 the same
+       step took a few minutes. The stage was stopped there.
 
-B6's stage was still in its incremental global route when this record was
-written, and it ends with the session, so B6 has no ECO result and no
-sign-off run. B6 reached D7 with a ``clk_dsp`` leaf spread of 1.5 ns against
+B6's stage was stopped in its incremental global route, since its route and
+antenna rounds could not end inside the session, so B6 has no ECO result and
+no sign-off run. B6 reached D7 with a ``clk_dsp`` leaf spread of 1.5 ns against
 1.17 ns for D5, and with slow long nets: the worst path at D7 runs from
 ``u_combiner.issue_ready`` to target 4's ``active_gain[5]`` through a
 nand2_4 with 0.50 pF of load (2.02 ns of edge) and an inv_2 that takes
