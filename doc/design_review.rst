@@ -859,8 +859,9 @@ cases. Its findings:
      - Not changed in the stage. The clock report of ``make signoff`` measures
        skew in every mode at ss and ff on sign-off's extraction of the final
        database.
-     - the clock report on the final database. Not yet run on an ECO stage
-       of this form.
+     - the clock report on the final database. Run F9 (the stage on B4's
+       D5) failed it: 0.822 ns over every ``scan_clk`` register in shift at
+       ss and 0.523 ns for ``clk_dsp``. Not fixed.
    * - W7
      - The routed balance is counted at ss alone, so a leaf padded with cells
        against a late wire detour may part from it at ff; capture is never
@@ -876,7 +877,8 @@ cases. Its findings:
      - major
      - Same as V18: not changed; the clock report holds every ``scan_clk``
        register to 0.6 ns.
-     - our clock report in shift (F8: 0.342 ns at ss).
+     - our clock report in shift: F8 0.342 ns at ss; F9, after the single
+       ECO stage, 0.822 ns. Not met.
    * - W9
      - The stage rows do not add up to B4's totals, "about six stages" holds
        only at 0.4 ns a stage, and a gated branch is a gate and a buffer

@@ -221,9 +221,21 @@ step left it open is not traced.
 
 The picture is F9's GDS, metals 1 to 4 (``make image-routed``).
 
+``make signoff``'s own checks on F9: the clock report failed on insertion
+(5.57 and 4.89 ns in func, 6.21 and 5.45 ns in capture at ss) and on the
+shift skew, 0.822 ns over every ``scan_clk`` register at ss against 0.6 ns
+(F8: 0.342 ns); ``clk_dsp`` skew was 0.523 ns (F8: 0.271 ns), ``clk_smp``
+0.311 ns and ``clk_fab`` 0.074 ns, and every figure at ff held. The scan shift
+simulation could not run, because the scratch folder had no chain file from
+B4; every other own check passed. The shift skew is the case of design
+review rows W6 and W8: the shift alignment was counted on the func balance's
+database, whose pad nets had no extracted wires, and nothing measured it
+after the route.
+
 What F9 shows of the single stage: it ends close to the four stages of F8 in
 setup (-0.060 against -0.034 ns), misses hold in shift at ff because its
-figures after the route covered func alone, and broke one trunk net. The
+figures after the route covered func alone, opens the shift skew to
+0.822 ns, and broke one trunk net. The
 stage's extraction step should report every mode, and the trunk's open must
 be traced, before a whole build relies on it.
 
