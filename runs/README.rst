@@ -947,3 +947,14 @@ figure.
      - -
      - stopped
      - eco-single-stage
+   * - E19
+     - as E17, eco_stage.sh of ``0449dcb``
+     - second ECO stage on E17: 65 cells, 1,011 nets; repair read setup +0.07 ns and hold +0.05 ns; the incremental route stopped on E17's open trunk net (DRT-0206) and fell back to a full reroute
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped
+     - eco-single-stage

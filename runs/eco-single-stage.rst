@@ -247,3 +247,23 @@ in shift on its estimates for the changed nets, so a second stage
 (``ECO_ROUNDS=2``), on the first one's extraction, is the next thing to try
 for the shift misses. The crossings entry above was removed, and
 ``signoff run --only crossings`` on F9's database then passes.
+
+E19: a second stage on E17
+--------------------------
+
+``ECO_ROUNDS=2`` on E17's database, at 8 threads, from ``0449dcb``. Its
+constraints step read what F9 found (hold -0.064 ns in shift). The repair
+session added 65 cells and resized 4, and read setup +0.07 ns and hold
++0.05 ns over the six scenes before its route of 1,011 nets. The incremental
+route then stopped on the open trunk net that E17 had left:
+
+.. code-block:: text
+
+   Error: clock_trunk_smp_1_clock 2 pin not visited #guides = 275
+   Error: checkConnectivity break, net clock_trunk_smp_1_clock
+   [ERROR DRT-0206] checkConnectivity error.
+   eco_2: incremental route stopped (DRT-0206), every signal net is routed again
+
+The full reroute that followed could not end inside the session, and the
+stage was stopped. The open is a fault of E17's route, not of the second
+stage, and it has to be traced before either stage is trusted.
