@@ -145,6 +145,47 @@ foreach mode {func shift} {
   }
 }
 
+# New and resized cells are legalized with every other cell locked. New and resized cells keep
+# one site from their neighbours, so that no locked cell's pins lose access to an abutting one.
+proc legalize_changed {} {
+  global cells_before statuses
+  set block [ord::get_db_block]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend moved [sta::find_instance $name]
+    }
+  }
+  if {![llength $moved]} {
+    return 0
+  }
+  if {"" in $moved || "NULL" in $moved} {
+    error "a new or resized cell is not in the timing graph"
+  }
+  set_placement_padding -instances $moved -left 1 -right 1
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
+  return [llength $moved]
+}
+
+# The balance's pads are placed where the repairs see them. They are inserted at their leaf
+# driver's pin, up to six on one spot, and legalizing moved them up to 94 um in build B6's stage
+# (E18), after the hold repair had timed them at the driver; trial E17's routed shift hold then
+# read -0.067 ns at ff in sign-off (F9) where the repair had left +0.05 ns.
+puts "$stage: [legalize_changed] balance cells legalized before the repair"
+
 # Nets whose routes break a slew or capacitance limit are buffered along their own route guides
 # (flow/long_routes.tcl), since repair_design leaves them: in build B4, 104 pins over their slew
 # limit at ss in F7, on 12 nets routed around table 1.
@@ -184,32 +225,7 @@ foreach inst [$block getInsts] {
 puts "$stage: $added cells added, $resized resized"
 
 if {$added + $resized > 0} {
-  # New and resized cells keep one site from their neighbours, so that no locked cell's pins
-  # lose access to an abutting one.
-  set moved {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-      lappend moved [sta::find_instance $name]
-    }
-  }
-  if {"" in $moved || "NULL" in $moved} {
-    error "$stage: a new or resized cell is not in the timing graph"
-  }
-  set_placement_padding -instances $moved -left 1 -right 1
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $statuses [$inst getName]]} {
-      $inst setPlacementStatus [dict get $statuses [$inst getName]]
-    }
-  }
+  legalize_changed
   # A new cell can land beside a locked tie cell inside its padding (DPL-0011 in build B2). The
   # padding guards the tie cell's npc.2 spacing, which sign-off's DRC judges, so the stage logs
   # the cells and goes on. With the tie cells unlocked instead, the router stopped on a flop's
@@ -256,9 +272,19 @@ if {$added + $resized > 0} {
       }
     }
   }
+  # A neighbour's net that carries the trunks' wide rule keeps its wires unless its own pins
+  # changed: in trial E17 the trunk net clock_trunk_smp_1_clock, routed again as a neighbour,
+  # came out open with two met4 minimum-area shapes, which the router's own check did not report
+  # and sign-off's LVS did (F9).
+  set kept_wide 0
   foreach net [nets_beside $touched 5.0] {
+    if {![dict exists $changed $net] && [[$block findNet $net] getNonDefaultRule] ne "NULL"} {
+      incr kept_wide
+      continue
+    }
     dict set changed $net 1
   }
+  puts "$stage: $kept_wide neighbour nets with the wide rule keep their wires"
   set signal_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -272,7 +298,12 @@ if {$added + $resized > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  # The incremental route's overflow search is bounded, and what overflow it leaves goes to the
+  # detailed router. In build B6's stage (E18) the search on 17,216 nets had not ended after
+  # 75 minutes on one thread, dropping the wide rule from 50 clock nets on the way (GRT-0273).
+  set grt_start [clock seconds]
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
+  puts "$stage: incremental global route took [expr {[clock seconds] - $grt_start}] s"
 
   # If the router still stops on a pin, every signal net is routed again, as before B5.
   set route_args [list -output_drc $::env(BUILD_DIR)/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
