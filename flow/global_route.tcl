@@ -35,6 +35,20 @@ global_route -congestion_iterations 50 -verbose \
 # The incremental router stopped with GRT-0228 (an edge usage of 65535) after repair, so the
 # repaired placement is routed again from scratch.
 estimate_parasitics -global_routing
+
+# clock balance on the global route's parasitics, ahead of the repair
+# The clock stage balances on placement estimates, which miss the routes' detours: in build B6
+# the clk_dsp leaves spread from 4.76 to 6.25 ns on D7's extraction, and the ECO stage's balance
+# then added 2,017 pads whose route did not end (E18). On B6's global route the leaves read
+# 5.10 to 6.12 ns, and each leaf's extracted arrival differed from its global-route estimate by
+# 0.15 ns on average, with a spread (standard deviation) of 0.09 ns over 671 leaves. Balanced
+# here, the pads are routed with every other net, and the ECO stage's balance is left the
+# difference. The same procedure serves the ECO stage (flow/clock_balance.tcl).
+source flow/clock_balance.tcl
+balance_clocks route
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design_free func -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
