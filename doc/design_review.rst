@@ -430,9 +430,11 @@ Review of the changed plan
      - The floorplan scripts and the floorplan check use the LEF's real pin
        sides.
      - the floorplan check in CI reads each record macro's port 1 data pins
-       from the LEF and requires them to face the central channel. Where
-       addr1[8:7] and port 0's controls lie is not covered yet, and a macro
-       mirrored east to west would pass.
+       from the LEF and requires them to face the central channel, and it
+       requires ``addr1[8:7]`` and ``wmask0`` on the outer face and ``csb0``,
+       ``web0`` and ``clk0`` on the west side at the outer end. Its selftest
+       mirrors one record macro east to west, and the check fails it
+       (``u_record_b0_1`` in MY).
    * - C18
      - Gate chatter right after a 64-sample pulse could rewrite the stamp
        before ``clk_dsp`` took it.

@@ -666,7 +666,13 @@ floorplan script holds the result.
 The record macros stand in two rows of three across the west 70% of the die.
 Port 1, the read side, faces the central channel in both rows, so the estimator
 has every read face beside it. Port 0 faces the outer channels, where each
-bank's write bus runs east from the ADC registers at the west edge. The table
+bank's write bus runs east from the ADC registers at the west edge. The south
+row stands in R0 and the north row in MX, which keeps each macro's port 0
+controls (``csb0``, ``web0``, ``clk0``) on its west side toward the ADC, at the
+outer end. Port 1's data, ``addr1[1:0]`` and ``clk1`` are on the read face, but
+the LEF puts ``addr1[8:7]`` on the port 0 face near its east end and
+``addr1[6:2]`` and ``csb1`` on the east side, so seven read address bits of
+each macro leave the central channel. The table
 macros stand in a column east of the record array, with the face registers of
 their two targets on their port sides and the synthesizers beside them. The
 combiner, FIFO and DAC interface sit in the east strip below the keep-out, the

@@ -209,6 +209,62 @@ foreach inst $records {
     "[$inst getOrient] at ([um [$box xMin]], [um [$box yMin]]), port 1 [expr {$toward ? "faces" : "turns away from"}] the central channel"
 }
 
+# port 0 controls and addr1[8:7]
+# The LEF puts addr1[8:7] on the port 0 face near its east end and csb0, web0 and clk0 on the
+# west side beside that face. Only R0 in the south row and MX in the north keep them by the outer
+# write channel with the controls toward the ADC in the west. A macro mirrored east to west keeps
+# its read face, so the read face rule alone would pass it.
+set control_pins 0
+set control_faults {}
+foreach inst $records {
+  set box [$inst getBBox]
+  set outer [expr {[$box yMin] + [$box yMax] < 2 * $channel_middle ? "south" : "north"}]
+  set off {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$name in {addr1[7] addr1[8]}} {
+      set planned "$outer face, east end"
+    } elseif {[string match wmask0* $name]} {
+      set planned "$outer face, west end"
+    } elseif {$name in {csb0 web0 clk0}} {
+      set planned "west side, $outer end"
+    } else {
+      continue
+    }
+    incr control_pins
+
+    set pin [$iterm getBBox]
+    set east_end [expr {[$pin xMin] + [$pin xMax] > [$box xMin] + [$box xMax] ? "east" : "west"}]
+    set north_end [expr {[$pin yMin] + [$pin yMax] > [$box yMin] + [$box yMax] ? "north" : "south"}]
+    if {[$pin yMin] == [$box yMin]} {
+      set place "south face, $east_end end"
+    } elseif {[$pin yMax] == [$box yMax]} {
+      set place "north face, $east_end end"
+    } elseif {[$pin xMin] == [$box xMin]} {
+      set place "west side, $north_end end"
+    } elseif {[$pin xMax] == [$box xMax]} {
+      set place "east side, $north_end end"
+    } else {
+      set place "interior"
+    }
+    if {$place ne $planned} {
+      lappend off "$name on the $place"
+    }
+  }
+  if {[llength $off]} {
+    lappend control_faults "[$inst getName] [$inst getOrient] ([llength $off] off, [lindex $off 0])"
+  }
+}
+set control_item {record port 0 controls, addr1[8:7]}
+if {$control_pins != 9 * [llength $records]} {
+  result FAIL $control_item "$control_pins pins found, 9 expected on each record macro"
+} elseif {[llength $control_faults]} {
+  result FAIL $control_item "$control_pins pins, [llength $control_faults] macros with pins off their sides: [join $control_faults {, }]"
+} else {
+  result PASS $control_item \
+    "$control_pins pins, addr1\[8:7\] and wmask0 on each port 0 face, csb0 web0 clk0 on the west side beside it"
+}
+
 set record_east [tcl::mathfunc::max {*}[lmap inst $records {[$inst getBBox] xMax}]]
 set table_columns [lsort -unique [lmap inst $tables {[$inst getBBox] xMin}]]
 set west_of [expr {[tcl::mathfunc::min {*}$table_columns] > $record_east}]
