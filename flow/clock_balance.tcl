@@ -139,6 +139,7 @@ proc balance_clocks {{tag eco}} {
   set added 0
   set removed 0
   dict for {clock root} $balance_roots {
+    set removed_before $removed
     set chain_latencies [dict create]
     # late branches first: a chain of branch pads whose leaves' middle is late loses pads
     set leaves [balance_leaves $root]
@@ -187,6 +188,10 @@ proc balance_clocks {{tag eco}} {
         incr removed
       }
     }
+    if {$removed > $removed_before && [info exists ::balance_after_removal]} {
+      eval $::balance_after_removal
+    }
+
     # then early leaves gain pads against the latest leaf, in up to three rounds
     set target {}
     foreach round {1 2 3} {

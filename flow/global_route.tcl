@@ -44,9 +44,15 @@ estimate_parasitics -global_routing
 # 0.15 ns on average, with a spread (standard deviation) of 0.09 ns over 671 leaves. Balanced
 # here, the pads are routed with every other net, and the ECO stage's balance is left the
 # difference. The same procedure serves the ECO stage (flow/clock_balance.tcl).
-# The balance edits the database directly, so the router follows them incrementally; without
-# that the estimator stopped at the first timing query after an edit (EST-0104).
+# The balance removes pads from the database directly, and the estimator then refused the next
+# pad (EST-0104, inconsistent parasitics state), so the removed pads' nets are routed again and
+# estimated before any pad is added.
 source flow/clock_balance.tcl
+set balance_after_removal {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
 global_route -start_incremental
 balance_clocks route
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
