@@ -200,6 +200,7 @@ selftest-clocks: $(CLOCK_DB) $(SRAM_FLOW_LIBS)
 SIGNOFF_ARGS ?=
 signoff: $(BUILD_DIR)/final.gds $(SRAM_FLOW_LIBS)
 	@status=0; \
+	/usr/bin/time -f "views %e s" -a -o $(LOG)/stage_times.txt $(MAKE) --no-print-directory views || { echo "views failed"; status=1; }; \
 	$(STAGE_TIME) signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff > $(LOG)/signoff.log 2>&1 || status=1; \
 	tail -1 $(LOG)/signoff.log; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/chains.odb EXPECT_CHAINS=1 || { echo "check-floorplan failed"; status=1; }; \

@@ -113,11 +113,21 @@ proc balance_median {net} {
 }
 
 # a pad leaves the tree: its loads go to its input net
+# Where the parasitics are estimated (the global-route stage) the resizer removes the pad, since
+# a net destroyed behind the estimator's back makes it refuse every later edit (EST-0104).
 proc balance_remove_pad {inst} {
   set block [ord::get_db_block]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]
   lappend ::balance_log [list balance_remove_named [$inst getName]]
+  if {[info exists ::balance_estimated] && $::balance_estimated} {
+    set name [$inst getName]
+    remove_buffers $name
+    if {[$block findInst $name] ne "NULL"} {
+      error "clock balance: pad $name not removed"
+    }
+    return
+  }
   set loads {}
   foreach iterm [$output getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -139,7 +149,6 @@ proc balance_clocks {{tag eco}} {
   set added 0
   set removed 0
   dict for {clock root} $balance_roots {
-    set removed_before $removed
     set chain_latencies [dict create]
     # late branches first: a chain of branch pads whose leaves' middle is late loses pads
     set leaves [balance_leaves $root]
@@ -188,10 +197,6 @@ proc balance_clocks {{tag eco}} {
         incr removed
       }
     }
-    if {$removed > $removed_before && [info exists ::balance_after_removal]} {
-      eval $::balance_after_removal
-    }
-
     # then early leaves gain pads against the latest leaf, in up to three rounds
     set target {}
     foreach round {1 2 3} {

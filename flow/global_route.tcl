@@ -44,21 +44,10 @@ estimate_parasitics -global_routing
 # 0.15 ns on average, with a spread (standard deviation) of 0.09 ns over 671 leaves. Balanced
 # here, the pads are routed with every other net, and the ECO stage's balance is left the
 # difference. The same procedure serves the ECO stage (flow/clock_balance.tcl).
-# The balance removes pads from the database directly, and the estimator then refused the next
-# pad (EST-0104, inconsistent parasitics state), so the removed pads' nets are routed again and
-# estimated before any pad is added.
+# The pads are legalized with the repair's cells.
 source flow/clock_balance.tcl
-set balance_after_removal {
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
-global_route -start_incremental
+set balance_estimated 1
 balance_clocks route
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design_free func -slew_margin 20 -cap_margin 20

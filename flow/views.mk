@@ -1,10 +1,12 @@
 # hand-off views for chip integration
-# Built from the final database, its GDS and the parasitics that sign-off extracted, so
-# make signoff must have run on the same database first.
+# Built from the final database, its GDS and sign-off's own extraction of them, which a
+# run of the parasitics check alone writes ahead of the whole sign-off run, so that the run can
+# hold the committed views equal to these ([[rebuilt]] in signoff/oakengates.toml).
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_MODES := func shift capture
 VIEW_CORNERS := ss tt ff
-SIGNOFF_PARASITICS := $(BUILD_DIR)/signoff/parasitics
+VIEW_EXTRACTION := $(VIEWS_DIR)/extraction
+SIGNOFF_PARASITICS := $(VIEW_EXTRACTION)/parasitics
 
 VIEW_LIBERTY_ss := $(LIB_SLOW)
 VIEW_LIBERTY_tt := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -43,6 +45,11 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(BUILD_DIR)/final.odb flow/views_abstract.tcl | $(V
 $(VIEW_NETLISTS) &: $(BUILD_DIR)/final.odb flow/views_netlist.tcl | $(VIEWS_DIR) $(LOG)
 	VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEW_SUPPLY_NETLIST=$(VIEWS_DIR)/$(DESIGN).pg.v \
 	  $(OPENROAD) flow/views_netlist.tcl > $(LOG)/views_netlist.log 2>&1 || (tail -20 $(LOG)/views_netlist.log; exit 1)
+
+$(SIGNOFF_SPEFS) &: $(BUILD_DIR)/final.gds $(SRAM_FLOW_LIBS) $(SRAM_LEFS) | $(VIEWS_DIR) $(LOG)
+	signoff run signoff/$(DESIGN).toml --only parasitics -j $(THREADS) --out $(VIEW_EXTRACTION) > $(LOG)/views_extraction.log 2>&1 \
+	  || (tail -20 $(LOG)/views_extraction.log; exit 1)
+	test -s $(VIEW_SPEF_ss) && test -s $(VIEW_SPEF_tt) && test -s $(VIEW_SPEF_ff)
 
 $(VIEWS_DIR)/spef/$(DESIGN)_%.spef: $(SIGNOFF_SPEFS) | $(VIEWS_DIR)/spef
 	cp $(VIEW_SPEF_$*) $@
