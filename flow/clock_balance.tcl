@@ -29,14 +29,14 @@ proc balance_remove_named {name} {
   balance_remove_pad $inst
 }
 
-# A pad's net takes the wide rule of the net that it cuts. The pads stand beside their leaf
-# drivers, up to six in a chain, and in build B6's ECO stage (E18) 2,017 such nets with the wide
-# rule sent the incremental global route into its overflow search for over 75 minutes, so
-# they lose it.
+# insert_buffer appends a count to the pad's name. A pad's net takes the wide rule of the net
+# that it cuts. The pads stand beside their leaf drivers, up to six in a chain, and in build
+# B6's ECO stage (E18) 2,017 such nets with the wide rule sent the incremental global route into
+# its overflow search for over 75 minutes, so they lose it.
 proc balance_insert {cell load_pin location name net_name} {
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] -location $location \
-    -buffer_name $name -net_name $net_name
-  set pad [[ord::get_db_block] findInst $name]
+  set inserted [insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] -location $location \
+    -buffer_name $name -net_name $net_name]
+  set pad [[ord::get_db_block] findInst [get_full_name $inserted]]
   if {$pad eq "NULL"} {
     error "clock balance: pad $name not found"
   }
