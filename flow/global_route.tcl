@@ -44,12 +44,15 @@ estimate_parasitics -global_routing
 # 0.15 ns on average, with a spread (standard deviation) of 0.09 ns over 671 leaves. Balanced
 # here, the pads are routed with every other net, and the ECO stage's balance is left the
 # difference. The same procedure serves the ECO stage (flow/clock_balance.tcl).
-# The pads are legalized with the repair's cells.
+# The pads are legalized with the repair's cells. The legalizer must have seen the rows before
+# the first pad, or insert_buffer stops in its legal-position search (SIGFPE in pointOffMacro).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -global_routing
 source flow/clock_balance.tcl
 set balance_estimated 1
 balance_clocks route
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design_free func -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.02 -repair_tns 100
