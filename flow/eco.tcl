@@ -298,11 +298,14 @@ if {$added + $resized > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  # The incremental route's overflow search is bounded, and what overflow it leaves goes to the
-  # detailed router. In build B6's stage (E18) the search on 17,216 nets had not ended after
-  # 75 minutes on one thread, dropping the wide rule from 50 clock nets on the way (GRT-0273).
+  # What overflow the incremental route leaves goes to the detailed router. In build B6's stage
+  # (E18) its overflow search on 17,216 nets had not ended after 75 minutes on one thread,
+  # dropping the wide rule from 50 clock nets on the way (GRT-0273): the balance's pad nets had
+  # taken the wide rule of the nets that they cut. Without it on the pads (E20) the route took
+  # 129 s at 10 iterations, but left detours that cost 1.5 ns on one AHB read path, so the
+  # search keeps its 50 iterations.
   set grt_start [clock seconds]
-  global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
+  global_route -end_incremental -congestion_iterations 50 -allow_congestion -verbose
   puts "$stage: incremental global route took [expr {[clock seconds] - $grt_start}] s"
 
   # If the router still stops on a pin, every signal net is routed again, as before B5.
