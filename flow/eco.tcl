@@ -302,8 +302,8 @@ if {$added + $resized > 0} {
   # (E18) its overflow search on 17,216 nets had not ended after 75 minutes on one thread,
   # dropping the wide rule from 50 clock nets on the way (GRT-0273): the balance's pad nets had
   # taken the wide rule of the nets that they cut. Without it on the pads (E20) the route took
-  # 129 s at 10 iterations, but left detours that cost 1.5 ns on one AHB read path, so the
-  # search keeps its 50 iterations.
+  # 129 s at 10 iterations. The search keeps its usual 50, as in trial E17, since the bound was
+  # not the cure.
   set grt_start [clock seconds]
   global_route -end_incremental -congestion_iterations 50 -allow_congestion -verbose
   puts "$stage: incremental global route took [expr {[clock seconds] - $grt_start}] s"
