@@ -127,6 +127,22 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# wide rule
+# The clock nets lose their wide rule for the whole stage, and the database keeps them without
+# it. The detailed router reroutes parts of untouched neighbours, trunks among them, and with the
+# rule in place it left trunk nets open while reporting no violation: one in trial E17
+# (clock_trunk_smp_1_clock, rerouted as a neighbour) and three in E20 (clock_trunk_fab_0_clock,
+# clock_trunk_smp_0_clock and clock_trunk_smp_1_clock, whose wires the stage had kept), which
+# sign-off's LVS found (runs F9 and F10). Their wires as routed stay as wide as they are.
+set wide_names [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set wide_names [$net getName] 1
+    $net setNonDefaultRule NULL
+  }
+}
+puts "$stage: wide rule taken off [dict size $wide_names] nets"
+
 # repair
 # Only new and resized cells may move: every other cell is locked while they are legalized.
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -272,13 +288,11 @@ if {$added + $resized > 0} {
       }
     }
   }
-  # A neighbour's net that carries the trunks' wide rule keeps its wires unless its own pins
-  # changed: in trial E17 the trunk net clock_trunk_smp_1_clock, routed again as a neighbour,
-  # came out open with two met4 minimum-area shapes, which the router's own check did not report
-  # and sign-off's LVS did (F9).
+  # A neighbour's net that had the wide rule keeps its wires unless its own pins changed, so
+  # that the trunks keep their wide routes.
   set kept_wide 0
   foreach net [nets_beside $touched 5.0] {
-    if {![dict exists $changed $net] && [[$block findNet $net] getNonDefaultRule] ne "NULL"} {
+    if {![dict exists $changed $net] && [dict exists $wide_names $net]} {
       incr kept_wide
       continue
     }
@@ -327,24 +341,8 @@ if {$added + $resized > 0} {
     if {$violations == 0} {
       break
     }
-    # The clock nets' wide rule is lifted while the diodes are routed globally, as in the
-    # global-route stage, and put back for the detailed router. In build B4's first func stage
-    # (E9) the global router dropped the rule on a target's clock net to ease congestion and
-    # then stopped on another net (GRT-0183, heap underflow). The router routes one iteration
-    # from detailed routing (GRT-0121).
-    set wide_nets {}
-    foreach net [$block getNets] {
-      set rule [$net getNonDefaultRule]
-      if {$rule ne "NULL"} {
-        lappend wide_nets [list $net $rule]
-        $net setNonDefaultRule NULL
-      }
-    }
+    # The router routes one iteration from detailed routing (GRT-0121).
     repair_antennas -iterations 1 -allow_congestion
-    foreach entry $wide_nets {
-      lassign $entry net rule
-      $net setNonDefaultRule $rule
-    }
     detailed_route {*}$route_args
   }
 } else {
