@@ -853,7 +853,8 @@ cases. Its findings:
      - minor
      - Not changed. The clock report and sign-off's clock-pin slew check at
        tt judge the result.
-     - build B6's clock stage and sign-off run. Not covered yet.
+     - sign-off run F10 (build B6's clock stage, E20's ECO stage): every
+       clock pin within 150 ps at tt in every mode.
    * - W6
      - The balance's second and third rounds run on estimates for the nets
        the pads cut, and nothing after the ECO route measures skew again.
@@ -863,7 +864,11 @@ cases. Its findings:
        database.
      - the clock report on the final database. Run F9 (the stage on B4's
        D5) failed it: 0.822 ns over every ``scan_clk`` register in shift at
-       ss and 0.523 ns for ``clk_dsp``. Not fixed.
+       ss and 0.523 ns for ``clk_dsp``. Run F10 (the stage on build B6's D7,
+       2,017 pads) failed it by more: 0.813 ns for ``clk_dsp`` and 2.221 ns
+       over ``scan_clk`` in shift at ss. The balance is now counted at global
+       route first (build B7), which leaves the stage less to pad; not yet
+       measured after a route.
    * - W7
      - The routed balance is counted at ss alone, so a leaf padded with cells
        against a late wire detour may part from it at ff; capture is never
@@ -880,7 +885,8 @@ cases. Its findings:
      - Same as V18: not changed; the clock report holds every ``scan_clk``
        register to 0.6 ns.
      - our clock report in shift: F8 0.342 ns at ss; F9, after the single
-       ECO stage, 0.822 ns. Not met.
+       ECO stage, 0.822 ns; F10 2.221 ns, with shift hold at -0.648 ns. Not
+       met.
    * - W9
      - The stage rows do not add up to B4's totals, "about six stages" holds
        only at 0.4 ns a stage, and a gated branch is a gate and a buffer

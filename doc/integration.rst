@@ -15,8 +15,11 @@ Hand-off views
 --------------
 
 ``make views`` builds the views into ``build/oakengates/views`` from the final
-database, its GDS and the parasitics that sign-off extracted, so it runs after
-``make signoff`` on the same database. The timing models and the constraints
+database, its GDS and sign-off's own extraction of them, which a run of
+sign-off's parasitics check alone writes first. ``make signoff`` builds them
+ahead of the whole sign-off run. None is committed yet; the release run will
+commit the abstract and the timing models, and sign-off will then hold them
+equal to the ones each run builds. The timing models and the constraints
 come in one set for each mode at each corner, where ss is 1.60 V and 100 C, tt
 is 1.80 V and 25 C and ff is 1.95 V and -40 C.
 

@@ -958,3 +958,36 @@ figure.
      - -
      - stopped
      - eco-single-stage
+   * - E20
+     - as C22, eco_stage.sh of ``655b967``
+     - B6's ECO stage again, pad nets without the wide rule: 2,345 cells added, 16,962 nets routed again, incremental global route 129 s, two antenna rounds
+     - -1.50 (own extraction, func)
+     - -
+     - -0.64 (own extraction, shift)
+     - -
+     - 0 router violations, 7 antenna nets
+     - -
+     - 90 min (8 threads)
+     - build-b7
+   * - F10
+     - ``cff9920``, E20 in a worktree of ``655b967``
+     - sign-off run, SIGNOFF FAIL: three trunk nets open, setup and shift hold missed, clock-pin slew at tt met
+     - -1.509 (func, capture)
+     - -10.08 (func)
+     - -0.648 (shift, ss)
+     - -
+     - 12 minimum-area shapes on 3 open nets
+     - 571,416 (sign-off)
+     - 56 min (8 threads)
+     - build-b7
+   * - G12
+     - as C22, flow of ``d9cb716`` with the overflow left to the router
+     - B7 global route: clock balance on its parasitics (66 pads removed, 846 added, clk_dsp leaves 5.48 to 5.71 ns), repair, five antenna iterations
+     - -3.63
+     - -26.68
+     - +0.01
+     - 120 (met3 101), left to the router
+     - -
+     - -
+     - 1,283 s (6 threads)
+     - build-b7
