@@ -991,3 +991,25 @@ figure.
      - -
      - 1,283 s (6 threads)
      - build-b7
+   * - D8
+     - as G12
+     - B7 detailed route and three antenna rounds (126, 27, 12 nets)
+     - -1.63 (own extraction, func)
+     - -
+     - -0.13 (own extraction, shift)
+     - -
+     - 0 router violations, 11 antenna nets
+     - -
+     - 8,423 s (6 threads, beside E20)
+     - build-b7
+   * - E21
+     - as G12, eco_stage.sh of ``2fcf9ad``
+     - B7's ECO stage, wide rule off for the whole stage: 415 clock pads, 760 cells added, 8,774 nets routed again, two antenna rounds; scan_clk skew 0.394 ns in shift on its own extraction
+     - -0.45 (own extraction, func), -0.14 (capture)
+     - -
+     - +0.039 (own extraction, every mode)
+     - -
+     - 0 router violations, 2 antenna nets
+     - -
+     - 2,202 s (13 threads)
+     - build-b7

@@ -206,15 +206,99 @@ through it. The stage's route after its repair is a full one, because the
 incremental router once stopped on GRT-0228 there, so it cannot keep the
 repair's picture of such a net.
 
-B7_DR_ECO
+D8 and E21: B7's detailed route and ECO stage
+---------------------------------------------
+
+The detailed route and its three antenna rounds (126, 27 and 12 nets) took
+8,423 s at 6 threads beside E20 at 8, against B6's 6,221 s at 8: the route
+settled the 120 overflow edges and its third round ran stubborn-tile
+iterations. 11 antenna nets were left for the ECO stage. On D8's own
+extraction, func and capture setup read -1.631 ns (D7: -2.422 ns) and shift
+hold -0.133 ns (D7: -0.165 ns).
+
+The ECO stage (E21) ran ``flow/eco_stage.sh 1`` of ``2fcf9ad``, with the wide
+rule off for the whole stage, at 13 threads once the detailed route had
+ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - E20 (B6)
+     - E21 (B7)
+   * - balance in func
+     - ``clk_dsp`` leaves 4.76 to 6.25 ns; 85 pads removed, 2,017 added
+     - ``clk_dsp`` leaves 5.10 to 5.86 ns; 13 pads removed, 415 added
+   * - balance in shift
+     - 3 pads at ``clk_dsp``, 3 at ``clk_fab``
+     - 3 pads
+   * - repair session
+     - 92 long-route buffers, 216 hold buffers; setup +0.08 ns, hold
+       +0.05 ns
+     - 77 long-route buffers, 74 buffers and 43 resized by repair_design,
+       191 hold buffers; setup -0.13 ns, hold +0.05 ns
+   * - cells added, nets routed again
+     - 2,345 and 16,962
+     - 760 and 8,774
+   * - incremental global route, detailed route
+     - 129 s, 2,508 s (8 threads)
+     - 2 s (1,287 nets), 948 s (13 threads)
+   * - antenna rounds, nets left
+     - 59 then 12 nets, 7 left
+     - 40 then 3 nets, 2 left
+   * - own extraction after the route
+     - setup -1.501 ns, hold -0.009 ns; shift hold -0.643 ns
+     - setup -0.451 ns in func and -0.137 ns in capture, hold +0.039 ns in
+       every mode
+   * - the stage
+     - 5,417 s (8 threads)
+     - 2,202 s (13 threads)
+
+Our clock report on E21's database with the stage's own extraction at ss
+(``flow/report_clocks.tcl`` with that SPEF, not sign-off's): ``clk_dsp`` skew
+0.394 ns, ``clk_smp`` 0.173 ns and ``clk_fab`` 0.079 ns in func, and
+0.394 ns over every ``scan_clk`` register in shift (F10: 0.813 and
+2.221 ns). Insertion is 5.735 ns (``clk_dsp``) and 5.633 ns (``clk_smp``) in
+func and 6.362 and 6.205 ns in capture, against 3.5 ns.
+
+The setup miss left in func is the DAC read counter's increment,
+``u_reset_sync_smp.u_request_sync.data_out[0]`` to
+``u_dac_output.read_count[31]`` in ``clk_smp``: a chain of 15 and-gates after
+three route buffers, whose launch clock arrives 0.56 ns after its capture
+clock. In capture it is -0.137 ns. The ECO stage's setup repair sizes and
+swaps pins, and could not shorten such a chain.
+
+B7 has no whole sign-off run yet: one with its views takes about 80 minutes,
+which did not fit before this record was written. To see whether the trunks
+came through whole, E21 was filled and streamed (``make final.gds``) and
+``signoff run --only routing,lvs,parasitics,antenna -j 12`` ran on it. It
+ended ``SIGNOFF FAIL``:
+
+.. code-block:: text
+
+   FAIL  routing      opens: 1 of 57483 signal nets open: clock_trunk_fab_1_clock
+                      (clock_trunk_fab_1/X on li1 at 2602.380 68.630 um does not reach clock_hub_fab_0/A)
+                      rules/Min_Area/met4: 2 on clock_trunk_fab_1_clock
+   FAIL  lvs          opens: clock_trunk_fab_1_clock is in 2 pieces
+   FAIL  parasitics   1 of 57253 loaded nets have no or partial parasitics: clock_trunk_fab_1_clock
+   OPEN  antenna      2 nets, both on met4 into table 2's din0[2] and din0[22]
+
+With the wide rule off for the whole stage, one trunk net came out open
+against three in E20, again with met4 minimum-area shapes at its break and
+no violation from the router. Taking the rule off is therefore not the cure.
+Whether D8 already had the break, or which of the stage's routes made it,
+is not traced yet. There is no layout picture of B7; F10's is above.
+
 
 What is open
 ------------
 
-- The ECO stage's route of about 17,000 nets takes nets on detours that no
-  later step repairs, and the shift alignment is counted on estimates that
-  miss what the pads add once routed.
+- One trunk net open after E21 (``clock_trunk_fab_1_clock``), the fourth
+  such open in three ECO stages; its cause is not traced, and B7 needs its
+  whole sign-off run.
+- The ``clk_smp`` DAC read counter path (-0.451 ns on E21's extraction).
 - The global-route stage's full route after its repair detours some nets
-  whose pins lie close together.
-- No whole ``make signoff`` ran this session; F10 is the latest sign-off
-  run, on a build made in parts.
+  whose pins lie close together (G12's -3.63 ns), and the ECO stage's long
+  route buffering is what mends them.
+- No whole ``make signoff`` from an empty build folder ran; F10 is the latest
+  sign-off run, on a build made in parts.
