@@ -133,7 +133,9 @@ foreach inst [$block getInsts] {
 # rule in place it left trunk nets open while reporting no violation: one in trial E17
 # (clock_trunk_smp_1_clock, rerouted as a neighbour) and three in E20 (clock_trunk_fab_0_clock,
 # clock_trunk_smp_0_clock and clock_trunk_smp_1_clock, whose wires the stage had kept), which
-# sign-off's LVS found (runs F9 and F10). Their wires as routed stay as wide as they are.
+# sign-off's LVS found (runs F9 and F10). Their wires as routed stay as wide as they are. With
+# the rule off, build B7's stage (E21) still left one trunk net open (clock_trunk_fab_1_clock),
+# so this is not the whole cure.
 set wide_names [dict create]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
