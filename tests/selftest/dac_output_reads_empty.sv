@@ -25,16 +25,25 @@ module dac_output
   assign underrun = 1'b0;
   assign unused_empty = fifo_empty;
 
+  // The next count is held in a register of its own, so that the increment's carry chain
+  // starts at a register and fifo_read, which comes from the crossing hold's synchronizer,
+  // only selects. With read_count + 1 behind fifo_read, synthesis put the read enable at the
+  // head of a 15-gate carry chain, and that path missed setup by 1.31 ns at ss in build B7.
+  logic [INDEX_WIDTH-1:0] read_count_next;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       running <= 1'b0;
       read_count <= '0;
+      read_count_next <= INDEX_WIDTH'(1);
     end else if (clear) begin
       running <= 1'b0;
       read_count <= '0;
+      read_count_next <= INDEX_WIDTH'(1);
     end else if (fifo_read) begin
       running <= 1'b1;
-      read_count <= read_count + 1'b1;
+      read_count <= read_count_next;
+      read_count_next <= read_count_next + 1'b1;
     end
   end
 
