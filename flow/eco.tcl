@@ -135,15 +135,101 @@ foreach inst [$block getInsts] {
 # clock_trunk_smp_0_clock and clock_trunk_smp_1_clock, whose wires the stage had kept), which
 # sign-off's LVS found (runs F9 and F10). Their wires as routed stay as wide as they are. With
 # the rule off, build B7's stage (E21) still left one trunk net open (clock_trunk_fab_1_clock),
-# so this is not the whole cure.
+# so this is not the whole cure: there the router had dropped the met4 segment between the
+# net's two met3-to-met4 vias, on a net whose wires the stage kept (run record build-b7). So after
+# each detailed route the stage compares the wire of every kept net that had the rule with the
+# wire that it had before; a net that the router reworked loses its wires and is routed again
+# whole, with its wide rule, in another pass (route_checked below).
 set wide_names [dict create]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set wide_names [$net getName] 1
+    dict set wide_names [$net getName] [$net getNonDefaultRule]
     $net setNonDefaultRule NULL
   }
 }
 puts "$stage: wide rule taken off [dict size $wide_names] nets"
+
+# the shapes of a net's wire, in order
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $itr $wire
+  while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+    while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set layer via
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $shapes
+}
+
+# wires of the nets that had the wide rule and are not to be routed again
+proc kept_wires {names changed} {
+  set block [ord::get_db_block]
+  set kept [dict create]
+  foreach name $names {
+    if {[dict exists $changed $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set kept $name [wire_shapes $net]
+    }
+  }
+  return $kept
+}
+
+# detailed route; a kept net with the wide rule whose wire the router reworked is routed again
+# whole, with the rule, and the database keeps it without the rule as the others
+proc route_checked {changed_name route_args} {
+  upvar $changed_name changed
+  global stage wide_names
+  set names [dict keys $wide_names]
+  set block [ord::get_db_block]
+  set kept [kept_wires $names $changed]
+  detailed_route {*}$route_args
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set reworked {}
+    dict for {name shapes} $kept {
+      if {[wire_shapes [$block findNet $name]] ne $shapes} {
+        lappend reworked $name
+      }
+    }
+    puts "$stage: the router reworked [llength $reworked] of [dict size $kept] kept wide nets: [lrange $reworked 0 9]"
+    if {![llength $reworked]} {
+      return
+    }
+    foreach name $reworked {
+      dict set changed $name 1
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net setNonDefaultRule [dict get $wide_names $name]
+    }
+    set kept [kept_wires $names $changed]
+    detailed_route {*}$route_args
+    foreach name $reworked {
+      [$block findNet $name] setNonDefaultRule NULL
+    }
+  }
+  puts "$stage: the router still reworks kept wide nets after three passes"
+}
 
 # repair
 # Only new and resized cells may move: every other cell is locked while they are legalized.
@@ -327,7 +413,7 @@ if {$added + $resized > 0} {
   # If the router still stops on a pin, every signal net is routed again, as before B5.
   set route_args [list -output_drc $::env(BUILD_DIR)/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
   set route_start [clock seconds]
-  if {[catch {detailed_route {*}$route_args} message]} {
+  if {[catch {route_checked changed $route_args} message]} {
     puts "$stage: incremental route stopped ($message), every signal net is routed again"
     foreach net [$block getNets] {
       if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -337,7 +423,8 @@ if {$added + $resized > 0} {
     detailed_route {*}$route_args
   }
   puts "$stage: detailed route took [expr {[clock seconds] - $route_start}] s"
-  for {set round 1} {$round <= 2} {incr round} {
+  # In E21 two rounds left 2 nets into table 2's din0 pins over their ratio (40, 3, 2).
+  for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas]
     puts "$stage antenna round $round: $violations nets over a ratio"
     if {$violations == 0} {
@@ -345,7 +432,7 @@ if {$added + $resized > 0} {
     }
     # The router routes one iteration from detailed routing (GRT-0121).
     repair_antennas -iterations 1 -allow_congestion
-    detailed_route {*}$route_args
+    route_checked changed $route_args
   }
 } else {
   global_route -end_incremental
