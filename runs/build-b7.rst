@@ -286,17 +286,37 @@ ended ``SIGNOFF FAIL``:
 With the wide rule off for the whole stage, one trunk net came out open
 against three in E20, again with met4 minimum-area shapes at its break and
 no violation from the router. Taking the rule off is therefore not the cure.
-Whether D8 already had the break, or which of the stage's routes made it,
-is not traced yet. There is no layout picture of B7; F10's is above.
+There is no layout picture of B7; F10's is above.
+
+Where the break came from
+-------------------------
+
+Read afterwards with OpenROAD's wire decoder on B7's databases: in D8
+(``detail_route.odb``) the net is whole, a wide met4 segment from
+(2572.78, 47.94) to (2572.78, 72.42) um between two met3-to-met4 vias, with
+met3 on to the hub's pin. In E21's ``final.odb`` the met3 parts at the
+driver's end are as in D8, so the stage had kept the net's wires; at the
+hub's end the router had rerouted the stub to a new access point (y = 46.58
+um), put a via at each end, and left a met4 path of a single point between
+them. The segment is gone from the database itself, not lost in the DEF or
+the GDS. The ECO stage therefore now compares the wire of every kept net
+that had the wide rule with the wire that it had before each detailed
+route, and routes a reworked one again whole, with its rule, in another
+pass (``3c232bb``). A trial of the other cure on D8, at 3 threads, with the
+wires of the 737 nets within 15 um of a trunk cell destroyed: holding the 680
+wide nets as special nets while the router ran stopped on DRT-0218 until
+their route guides were set aside, and then stayed at 13 and 12 router
+violations from its fourth iteration to its sixteenth; it was stopped there.
 
 
 What is open
 ------------
 
 - One trunk net open after E21 (``clock_trunk_fab_1_clock``), the fourth
-  such open in three ECO stages; its cause is not traced, and B7 needs its
-  whole sign-off run.
-- The ``clk_smp`` DAC read counter path (-0.451 ns on E21's extraction).
+  such open in three ECO stages, traced above; B7 has no whole sign-off run.
+- The ``clk_smp`` DAC read counter path (-0.451 ns on E21's extraction),
+  whose read enable led a 15-gate carry chain; the RTL now keeps the next
+  count in a register (``236df01``).
 - The global-route stage's full route after its repair detours some nets
   whose pins lie close together (G12's -3.63 ns), and the ECO stage's long
   route buffering is what mends them.
