@@ -1013,3 +1013,36 @@ figure.
      - -
      - 2,202 s (13 threads)
      - build-b7
+   * - G13
+     - ``236df01`` (DAC read counter), B8 from an empty build folder in one ``make signoff``
+     - B8 global route: clock balance on its parasitics (9 pads removed, 509 added), repair, antenna iterations
+     - -1.89
+     - -137.97
+     - -0.16
+     - 0
+     - -
+     - -
+     - 1,516 s (12 threads)
+     - build-b8
+   * - D9
+     - as G13
+     - B8 detailed route and three antenna rounds (93, 21, 14 nets)
+     - -1.22 (own extraction, func)
+     - -
+     - -0.09 (own extraction)
+     - -
+     - 0 router violations, 9 antenna nets
+     - -
+     - 5,423 s (12 threads)
+     - build-b8
+   * - E22
+     - as G13, ``flow/eco.tcl`` of ``3c232bb``
+     - B8's ECO stage: 726 clock pads, 907 cells added, 10,134 nets routed again; the router reworked 14 kept wide nets, routed again whole in a second pass; three antenna rounds (28, 5, 4)
+     - -0.032 (own extraction, func and capture)
+     - -
+     - -0.023 (own extraction, shift)
+     - -
+     - 0 router violations, 4 antenna nets
+     - 630,277 (design area less the macros)
+     - 4,119 s (12 threads)
+     - build-b8
