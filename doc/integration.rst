@@ -568,3 +568,15 @@ bound. With the limits renewed and the capture constraints changed to match,
 sign-off's constraint checks (``sdc`` and ``constrained``) pass on F8's
 database. In F8, hold is met in every mode at every corner (+0.014 ns), and
 DRC, LVS, routing, IR drop, power and equivalence pass.
+
+Run F11 (build B8, the latest sign-off run, from one ``make signoff``) is the
+block as the flow now builds it; the figures above stay those of F8 until the
+notes are renewed from a signed-off run. In F11 DRC, LVS, routing, parasitics,
+IR drop (0.41%), power (123.5 mW) and equivalence pass, and the misses are:
+setup -0.032 ns at ss in func and capture (3 endpoints inside target 0), hold
+-0.028 ns in shift at ff (4 endpoints) and -0.012 ns in func and capture at ff
+(1), 10 slew and 2 capacitance pins at ss on two nets, 4 antenna nets into
+table 2's ``din0`` pins, ``clk_dsp`` skew 0.941 ns at ss (table 1's macro clock
+pin the latest sink; 0.340 ns at ff) and insertion at ss of 5.131 ns
+(``clk_dsp``) and 4.829 ns (``clk_smp``) in func and 5.734 and 5.395 ns in
+capture (run record build-b8).

@@ -1046,3 +1046,14 @@ figure.
      - 630,277 (design area less the macros)
      - 4,119 s (12 threads)
      - build-b8
+   * - F11
+     - ``236df01``, ECO stage of ``3c232bb``: one ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` from an empty build folder
+     - sign-off of E22: SIGNOFF FAIL on F10's stale pending rows (routing, DRC, LVS, parasitics, output hold), open on setup, hold, antenna and electrical; clock report: clk_dsp skew 0.941 ns, insertion 5.13 to 5.73 ns at ss
+     - -0.032 (func and capture, 3 endpoints)
+     - -0.044
+     - -0.028 (shift, ff)
+     - -
+     - clean; LVS clean; 4 antenna nets
+     - 563,802 (sign-off cell area)
+     - 61 min (12 threads); whole make signoff 5 h 10 min
+     - build-b8
