@@ -41,7 +41,10 @@ export TMPDIR := /tmp
 # ECO stages, each on the one before; fill starts from the last. Each stage repairs func, shift
 # and capture at ss and ff in one session and routes once (flow/eco_stage.sh). Builds B1 to B5
 # ran a stage for each mode (func, shift, capture) and a last setup stage, each with its own route.
-ECO_ROUNDS ?= 1
+# The second stage repairs on the first one's extracted wires: build B8 ran one (E22), which had
+# read +0.067 ns of setup and +0.05 ns of hold on its estimates and left -0.032 and -0.028 ns,
+# and 10 slew and 2 capacitance pins, on sign-off's extraction (run F11).
+ECO_ROUNDS ?= 2
 ECO_LAST := eco_$(ECO_ROUNDS)
 export ECO_LAST
 
@@ -94,8 +97,8 @@ $(BUILD_DIR)/hold_capture.odb: $(BUILD_DIR)/hold_shift.odb $(SDC_FILES)
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/hold_capture.odb $(SDC_FILES)
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb
 $(BUILD_DIR)/eco_1.odb: $(BUILD_DIR)/detail_route.odb $(SDC_FILES) flow/eco_balance.tcl flow/clock_balance.tcl flow/long_routes.tcl
-$(BUILD_DIR)/eco_2.odb: $(BUILD_DIR)/eco_1.odb $(SDC_FILES) flow/long_routes.tcl
-$(BUILD_DIR)/eco_3.odb: $(BUILD_DIR)/eco_2.odb $(SDC_FILES) flow/long_routes.tcl
+$(BUILD_DIR)/eco_2.odb: $(BUILD_DIR)/eco_1.odb $(SDC_FILES) flow/eco_balance.tcl flow/clock_balance.tcl flow/long_routes.tcl
+$(BUILD_DIR)/eco_3.odb: $(BUILD_DIR)/eco_2.odb $(SDC_FILES) flow/eco_balance.tcl flow/clock_balance.tcl flow/long_routes.tcl
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(ECO_LAST).odb
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
@@ -197,20 +200,33 @@ selftest-clocks: $(CLOCK_DB) $(SRAM_FLOW_LIBS)
 # the whole level from synthesis to GDS, the sign-off command and our own checks
 # Every step runs whatever an earlier one gave, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+# The views come first, since sign-off holds the committed ones equal to them. The sign-off run
+# then goes on in the background while our own checks run beside it; the clock report reads the
+# views' copy of sign-off's extraction. In run F11 (build B8) the views took 20 minutes one after
+# another, sign-off 61 minutes (most of it the layout rule check on one thread) and our own
+# checks 17 minutes after it.
 SIGNOFF_ARGS ?=
+# threads of each own check while sign-off runs beside them
+CHECK_THREADS ?= 3
 signoff: $(BUILD_DIR)/final.gds $(SRAM_FLOW_LIBS)
 	@status=0; \
-	/usr/bin/time -f "views %e s" -a -o $(LOG)/stage_times.txt $(MAKE) --no-print-directory views || { echo "views failed"; status=1; }; \
-	$(STAGE_TIME) signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff > $(LOG)/signoff.log 2>&1 || status=1; \
-	tail -1 $(LOG)/signoff.log; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/chains.odb EXPECT_CHAINS=1 || { echo "check-floorplan failed"; status=1; }; \
+	/usr/bin/time -f "views %e s" -a -o $(LOG)/stage_times.txt $(MAKE) --no-print-directory -j $(THREADS) views || { echo "views failed"; status=1; }; \
+	rm -f $(LOG)/signoff.rc; \
+	( $(STAGE_TIME) signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff > $(LOG)/signoff.log 2>&1; \
+	  echo $$? > $(LOG)/signoff.rc ) & signoff_pid=$$!; \
+	checks_start=$$(date +%s); \
+	$(MAKE) --no-print-directory THREADS=$(CHECK_THREADS) check-floorplan CHECK_DB=$(BUILD_DIR)/chains.odb EXPECT_CHAINS=1 || { echo "check-floorplan failed"; status=1; }; \
 	for check in check-supplies check-modes; do \
-	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD_DIR)/final.odb || { echo "$$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory THREADS=$(CHECK_THREADS) $$check CHECK_DB=$(BUILD_DIR)/final.odb || { echo "$$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF_DIR=$(BUILD_DIR)/signoff/parasitics || { echo "clock-report failed"; status=1; }; \
+	$(MAKE) --no-print-directory THREADS=$(CHECK_THREADS) clock-report CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF_DIR=$(SIGNOFF_PARASITICS) || { echo "clock-report failed"; status=1; }; \
 	for check in check-scan-shift check-fourstate check-clock-controller check-record-reads check-reset-order check-same-cycle selftest selftest-clocks selftest-simulation; do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory THREADS=$(CHECK_THREADS) $$check || { echo "$$check failed"; status=1; }; \
 	done; \
+	echo "own checks $$(( $$(date +%s) - checks_start )) s" >> $(LOG)/stage_times.txt; \
+	wait $$signoff_pid; \
+	tail -1 $(LOG)/signoff.log; \
+	test "$$(cat $(LOG)/signoff.rc 2>/dev/null)" = 0 || { echo "signoff run did not pass, see $(LOG)/signoff.log"; status=1; }; \
 	exit $$status
 
 check-placed: $(BUILD_DIR)/detail_place.odb

@@ -142,13 +142,94 @@ proc balance_remove_pad {inst} {
   odb::dbNet_destroy $output
 }
 
-# tag names the pads (clock_leaf_pad_<tag>_N), so that a second balance adds no name twice
-proc balance_clocks {{tag eco}} {
+# Sinks on a net that also feeds clock buffers or gates make no leaf, so no pad reaches them and
+# the pads below their net leave them early: in run F11 gen_table[1].u_sine_table.data_0[5]
+# shared a level-3 tree buffer's net with nine pad chains and was clk_dsp's earliest sink, at
+# 4.190 ns against leaves from 4.672 to 5.131 ns (0.941 ns of skew against 0.6). Such sinks get
+# a buffer of their own at their centre, which makes them a leaf that the pads can balance.
+set balance_split_cell sky130_fd_sc_hd__clkbuf_4
+
+proc balance_split {cell load_pins location name net_name} {
+  set pins {}
+  foreach load_pin $load_pins {
+    lappend pins {*}[get_pins $load_pin]
+  }
+  if {[llength $pins] != [llength $load_pins]} {
+    error "clock balance: [llength $load_pins] sink pins of $name matched [llength $pins]"
+  }
+  set inserted [insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name \
+    -net_name $net_name]
+  set split [[ord::get_db_block] findInst [get_full_name $inserted]]
+  if {$split eq "NULL"} {
+    error "clock balance: split buffer $name not found"
+  }
+  [[$split findITerm X] getNet] setNonDefaultRule NULL
+  lappend ::balance_log [list balance_split $cell $load_pins $location $name $net_name]
+}
+
+proc balance_split_mixed {root_name tag} {
+  global balance_split_cell
+  set block [ord::get_db_block]
+  set root [$block findInst $root_name]
+  if {$root eq "NULL"} {
+    error "clock balance: root $root_name not found"
+  }
+  set split 0
+  set stack [list [[$root findITerm X] getNet]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set children {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [balance_master $inst]
+      if {[string match *diode* $master]} {
+        continue
+      } elseif {[string match *clkbuf* $master]} {
+        lappend children [[$inst findITerm X] getNet]
+      } elseif {[string match *dlclkp* $master]} {
+        lappend children [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    lappend stack {*}$children
+    if {![llength $sinks] || ![llength $children]} {
+      continue
+    }
+    set x 0
+    set y 0
+    set names {}
+    foreach iterm $sinks {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $sinks]}]] [ord::dbu_to_microns [expr {$y / [llength $sinks]}]]]
+    balance_split $balance_split_cell $names $location clock_leaf_split_${tag}_$split clock_leaf_split_${tag}_${split}_clock
+    puts "clock balance: [llength $sinks] sinks of [$net getName], which feeds [llength $children] clock cells, get their own buffer"
+    incr split
+  }
+  return $split
+}
+
+# tag names the pads (clock_leaf_pad_<tag>_N), so that a second balance adds no name twice.
+# Early leaves are padded up to the latest leaf less the tolerance. A later ECO stage balances
+# with a tolerance, so that only leaves far from the rest gain pads: on build B8's routed
+# database (E22) a balance without one added 330 pads, which lifted every leaf below the middle.
+proc balance_clocks {{tag eco} {tolerance 0.0}} {
   global balance_roots balance_pad_cell balance_pad_delay
   set block [ord::get_db_block]
   set added 0
   set removed 0
+  set split 0
   dict for {clock root} $balance_roots {
+    incr split [balance_split_mixed $root ${tag}_$clock]
     set chain_latencies [dict create]
     # late branches first: a chain of branch pads whose leaves' middle is late loses pads
     set leaves [balance_leaves $root]
@@ -208,7 +289,7 @@ proc balance_clocks {{tag eco}} {
       set round_added 0
       foreach leaf $leaves latency $medians {
         set net [lindex $leaf 0]
-        set pads [expr {int(floor(($target - $latency) / $balance_pad_delay + 0.25))}]
+        set pads [expr {int(floor(($target - $tolerance - $latency) / $balance_pad_delay + 0.25))}]
         if {$pads < 1} {
           continue
         }
@@ -224,16 +305,16 @@ proc balance_clocks {{tag eco}} {
         }
       }
       set sorted [lsort -real $medians]
-      puts [format "clock balance %s round %d: %d leaves from %.3f to %.3f ns, target %.3f, %d pads added" \
-        $clock $round [llength $leaves] [lindex $sorted 0] [lindex $sorted end] $target $round_added]
+      puts [format "clock balance %s round %d: %d leaves from %.3f to %.3f ns, target %.3f less %.3f, %d pads added" \
+        $clock $round [llength $leaves] [lindex $sorted 0] [lindex $sorted end] $target $tolerance $round_added]
       if {!$round_added} {
         break
       }
     }
     puts [format "clock balance %s: leaves from %.3f to %.3f ns before, middle %.3f ns" $clock $before_low $before_high $middle]
   }
-  puts "clock balance: $removed pads removed, $added pads added"
-  return [expr {$added + $removed}]
+  puts "clock balance: $removed pads removed, $added pads added, $split split buffers added"
+  return [expr {$added + $removed + $split}]
 }
 
 # shift alignment on the routed database
@@ -274,7 +355,7 @@ proc balance_sinks {net} {
   return $sinks
 }
 
-proc balance_shift {} {
+proc balance_shift {{tag eco}} {
   global shift_entries shift_pad_delay
   set block [ord::get_db_block]
   set added 0
@@ -301,7 +382,7 @@ proc balance_shift {} {
       set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
       for {set pad 0} {$pad < $pads} {incr pad} {
         balance_insert sky130_fd_sc_hd__clkbuf_16 "[[$entry getInst] getName]/[[$entry getMTerm] getName]" $location \
-          scan_pad_eco_${domain}_$added scan_pad_eco_${domain}_${added}_clock
+          scan_pad_${tag}_${domain}_$added scan_pad_${tag}_${domain}_${added}_clock
         incr added
         incr round_added
       }

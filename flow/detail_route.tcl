@@ -6,17 +6,10 @@ set route_args [list -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -droute
 detailed_route {*}$route_args
 
 # antennas
-# Global routing's repair leaves some nets over a ratio once their real wires exist, so each
-# round puts diodes on those and routes them again.
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas]
-  puts "antenna round $round: $violations nets over a ratio"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas -iterations 5 -allow_congestion
-  detailed_route {*}$route_args
-}
+# The ECO stages repair antennas on the wires that they leave, so this stage only reports them.
+# Build B8 ran three rounds of repair here (93, 21 and 14 nets over a ratio, 9 left) for about
+# 50 of the stage's 90 minutes, and its ECO stage still found 28 nets after rerouting 10,134
+# (E22).
 check_antennas -report_file $::env(BUILD_DIR)/reports/antenna.rpt
 
 write_db $::env(BUILD_DIR)/detail_route.odb

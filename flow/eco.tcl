@@ -231,6 +231,123 @@ proc route_checked {changed_name route_args} {
   puts "$stage: the router still reworks kept wide nets after three passes"
 }
 
+# nets over an antenna ratio, as check_antennas reports them; a report whose net count differs
+# from the command's own count stops the stage
+proc antenna_nets {report} {
+  set count [check_antennas -report_file $report]
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $file
+  if {[llength $names] != $count} {
+    error "antenna report $report names [llength $names] nets where check_antennas counted $count"
+  }
+  return $names
+}
+
+# A net over a ratio that already has diodes gets no more from the repair (GRT-0243). In run F11
+# four nets into table 2's din0 pins kept their ratio through the three rounds of E22 with 63 to
+# 88 diodes each: about 770 um of met4 from a repeater 700 um south into a pin whose gate area
+# is 0.06 um2 (net15499 at 20,608 against 17,414). Each such net gets a buf_8 beside each gate
+# that it drives, outside the macro for a macro pin, so that the long wire ends on 0.74 um2 of
+# gate and a short one reaches the pin; the net's diodes are removed. Both nets lose their wires
+# and get new route guides; the new cells are legalized with every other cell locked. The names
+# of both nets are returned.
+set antenna_buffer_cell sky130_fd_sc_hd__buf_8
+proc buffer_antenna_gates {names} {
+  global stage antenna_buffer_cell
+  set block [ord::get_db_block]
+  set new_cells {}
+  set rerouted {}
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "buffer_antenna_gates: net $name not found"
+    }
+    set has_diodes 0
+    set gates {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        set has_diodes 1
+      } elseif {[$iterm isInputSignal]} {
+        lappend gates $iterm
+      }
+    }
+    if {!$has_diodes} {
+      continue
+    }
+    # The diodes go: rerouting a net with 63 to 88 diode pins left 1,711 violations around them
+    # in a trial on E22, and the buffer's gate needs none.
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    lappend rerouted $name
+    foreach gate $gates {
+      set inst [$gate getInst]
+      set box [$gate getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set outline [$inst getBBox]
+        set margin [ord::microns_to_dbu 5.0]
+        set edges [list bottom [expr {$y - [$outline yMin]}] top [expr {[$outline yMax] - $y}] \
+          left [expr {$x - [$outline xMin]}] right [expr {[$outline xMax] - $x}]]
+        switch [lindex [lsort -stride 2 -index 1 -integer $edges] 0] {
+          bottom { set y [expr {[$outline yMin] - $margin}] }
+          top { set y [expr {[$outline yMax] + $margin}] }
+          left { set x [expr {[$outline xMin] - $margin}] }
+          right { set x [expr {[$outline xMax] + $margin}] }
+        }
+      }
+      set pin_name "[$inst getName]/[[$gate getMTerm] getName]"
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1} {
+        error "buffer_antenna_gates: pin $pin_name matched [llength $pin] pins"
+      }
+      set index [incr ::antenna_buffer_index]
+      set inserted [insert_buffer -buffer_cell $antenna_buffer_cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${stage}_antenna_buffer_$index -net_name ${stage}_antenna_net_$index]
+      set buffer [$block findInst [get_full_name $inserted]]
+      if {$buffer eq "NULL"} {
+        error "buffer_antenna_gates: buffer ${stage}_antenna_buffer_$index not found"
+      }
+      lappend new_cells $buffer
+      lappend rerouted [[[$buffer findITerm X] getNet] getName]
+    }
+  }
+  if {[llength $new_cells]} {
+    set saved {}
+    foreach inst [$block getInsts] {
+      lappend saved $inst [$inst getPlacementStatus]
+      if {$inst ni $new_cells} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    foreach {inst status} $saved {
+      $inst setPlacementStatus $status
+    }
+    foreach name $rerouted {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  return $rerouted
+}
+set ::antenna_buffer_index 0
+
 # repair
 # Only new and resized cells may move: every other cell is locked while they are legalized.
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -423,19 +540,28 @@ if {$added + $resized > 0} {
     detailed_route {*}$route_args
   }
   puts "$stage: detailed route took [expr {[clock seconds] - $route_start}] s"
-  # In E21 two rounds left 2 nets into table 2's din0 pins over their ratio (40, 3, 2).
-  for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas]
-    puts "$stage antenna round $round: $violations nets over a ratio"
-    if {$violations == 0} {
-      break
-    }
-    # The router routes one iteration from detailed routing (GRT-0121).
-    repair_antennas -iterations 1 -allow_congestion
-    route_checked changed $route_args
-  }
 } else {
   global_route -end_incremental
+  set changed [dict create]
+}
+
+# Antenna rounds on the final wires, whether or not the repair changed a cell: nets that have
+# diodes get buffered gates (buffer_antenna_gates), and the repair serves the nets that have none.
+set route_args [list -output_drc $::env(BUILD_DIR)/reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
+for {set round 1} {$round <= 4} {incr round} {
+  set names [antenna_nets $::env(BUILD_DIR)/reports/${stage}_antenna_$round.rpt]
+  puts "$stage antenna round $round: [llength $names] nets over a ratio"
+  if {![llength $names]} {
+    break
+  }
+  set buffered [buffer_antenna_gates $names]
+  puts "$stage antenna round $round: gates buffered, nets routed again: $buffered"
+  foreach name $buffered {
+    dict set changed $name 1
+  }
+  # The router routes one iteration from detailed routing (GRT-0121).
+  repair_antennas -iterations 1 -allow_congestion
+  route_checked changed $route_args
 }
 check_antennas
 report_design_area

@@ -20,10 +20,13 @@ source flow/extract.tcl
 read_corners $start
 
 source flow/clock_balance.tcl
+# The stage's name tags its cells' names, so that a later stage adds no name twice. The first
+# stage pads every early leaf up to the latest; a later one leaves a tolerance of 0.25 ns, within
+# the 0.6 ns skew target.
 if {$mode eq "func"} {
-  balance_clocks
+  balance_clocks $stage [expr {$stage eq "eco_1" ? 0.0 : 0.25}]
 } else {
-  balance_shift
+  balance_shift $stage
 }
 set file [open $::env(BUILD_DIR)/reports/${stage}_balance_$mode.tcl w]
 puts $file "# clock balance edits of the ECO stage $stage in $mode, written by flow/eco_balance.tcl"

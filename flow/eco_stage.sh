@@ -2,8 +2,7 @@
 # ECO stage N (eco_N.odb) on the stage before it, detail_route for the first:
 #   1. each mode's constraints with their port budgets resolved (flow/eco_constraints.tcl), the
 #      three modes side by side;
-#   2. in the first stage alone, the clock balance counted in func and then in shift
-#      (flow/eco_balance.tcl);
+#   2. the clock balance counted in func and then in shift (flow/eco_balance.tcl);
 #   3. the repair of every mode and corner in one session, and its incremental route
 #      (flow/eco.tcl);
 #   4. extraction at each corner (flow/eco_extract.tcl).
@@ -34,14 +33,15 @@ for index in 0 1 2; do
   [ -s "$build/reports/${stage}_$mode.sdc" ] || fail "constraints of $mode (no file written)" "$log/${stage}_constraints_$mode.log"
 done
 
+# Every stage balances again on its starting database's extraction. Build B8 balanced in its
+# first stage alone (E22), and its routed clk_dsp leaves spread from 4.672 to 5.131 ns in
+# sign-off's extraction (run F11) where the balance had counted 4.655 to 4.902 ns.
 rm -f "$build/reports/${stage}_balance_func.tcl" "$build/reports/${stage}_balance_shift.tcl"
-if [ "$round" = 1 ]; then
-  for mode in func shift; do
-    ECO_BALANCE_MODE=$mode $openroad flow/eco_balance.tcl > "$log/${stage}_balance_$mode.log" 2>&1 \
-      || fail "clock balance in $mode" "$log/${stage}_balance_$mode.log"
-  done
-  rm -f "$build/${stage}_balance_func.odb"
-fi
+for mode in func shift; do
+  ECO_BALANCE_MODE=$mode $openroad flow/eco_balance.tcl > "$log/${stage}_balance_$mode.log" 2>&1 \
+    || fail "clock balance in $mode" "$log/${stage}_balance_$mode.log"
+done
+rm -f "$build/${stage}_balance_func.odb"
 
 $openroad flow/eco.tcl > "$log/$stage.log" 2>&1 || fail "repair and route" "$log/$stage.log"
 [ -s "$build/$stage.odb" ] || fail "repair and route (no database written)" "$log/$stage.log"

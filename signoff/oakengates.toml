@@ -20,6 +20,15 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# hand-off views committed as generated files (flow/views.mk builds them, make views)
+# The LEF abstract follows only from the floorplan's pins, the layers that the block uses and
+# its keep-out; it came out byte for byte the same in runs F11 and E20 and in an earlier views
+# build. The Liberty models, netlists, SPEF and per-mode SDC follow from each routed layout and
+# are built, not committed.
+[[rebuilt]]
+committed = "views/oakengates.lef"
+built = "build/oakengates/views/oakengates.lef"
+
 # SRAM models for simulation
 # The flow's run-time copies of the SRAM LEFs give every input pin a gate area, so that the
 # antenna check sees the nets into them.
