@@ -904,3 +904,60 @@ cases. Its findings:
        the text now says that the ``clk_fab`` trunk starts at the clock
        select's mode mux.
      - our clock report.
+
+Review of the routed balance in every ECO stage
+-----------------------------------------------
+
+After run F11 the clock structure section gained a split of sinks that hang
+on a tree net beside clock buffers or gates, a balance in each of the two ECO
+stages, and a tolerance in the second one. The changed section was reviewed
+with only the requirements and the plan, by working concrete cases. Its
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The split had one clkbuf_4 for any group. Twenty registers over
+       250 um on a clkbuf_4 would edge at about 0.3 to 0.5 ns at tt against
+       150 ps and land about 0.3 ns later at ss, which can make them the
+       latest leaf and lift every other leaf, raising insertion by about
+       0.3 ns.
+     - major
+     - A clkbuf_4 serves up to four sinks and a clkbuf_16 more, and a group
+       whose median is within 0.25 ns of the domain's latest leaf is not
+       split. Macro pins get no clkbuf_8 of their own here and groups are
+       not cut at 260 um, so a large group can still edge slowly.
+     - the clock report and sign-off's clock-pin slew at tt. On E22's
+       database the balance found one group, a single register 0.83 ns
+       before the latest leaf.
+   * - X2
+     - With the pads counted only up to 0.25 ns below the latest leaf, a
+       leaf could stay 0.445 ns early after the second stage, so a domain's
+       skew could reach about 0.52 ns and the skew over every ``scan_clk``
+       register about 0.67 ns.
+     - major
+     - The tolerance now only decides which leaves gain pads, and their pads
+       are counted up to the latest leaf, as in the first stage. The shift
+       alignment is not changed (rows V18 and W8).
+     - the clock report in every mode, after the second stage.
+   * - X3
+     - "A late leaf" was not defined for the later stage, and a leaf only
+       slightly late could lose all its pads and regain most of them.
+     - minor
+     - Not changed. Lateness is measured against the domain's middle leaf in
+       every stage, and a leaf loses the whole pads that it is late by,
+       rounded down a quarter pad.
+     - the balance log of each ECO stage (pads removed and added).
+   * - X4
+     - The changed paragraph packed the split, the removals, the padding and
+       the shift alignment into one paragraph with a colon and a semicolon.
+     - minor
+     - The paragraph is split in stage order.
+     - the clock structure section.

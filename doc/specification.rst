@@ -848,16 +848,32 @@ of its driver, about 0.26 ns each, the count rounded down a quarter pad, in up
 to three rounds, so that the leaves approach the target from below.
 
 Pads counted on placement estimates miss the hub branches' detours on met3 and
-met4, so the first ECO stage (``flow/clock_balance.tcl``, counted by
-``flow/eco_balance.tcl``) balances again on the routed database, with the
-detailed route's extraction at the kit's maximum rules and the func
-constraints alone: a chain of branch pads whose leaves' middle is later than
-the domain's middle leaf loses pads, a late leaf loses its own leaf pads, and
-every early leaf gets clkbuf_2 pads against the domain's latest leaf, as at
-the clock stage. Then, with the shift constraints alone, it aligns the
-domains' ``scan_clk`` spreads again in the same way as the shift hold stage
-below. The stage's repair session makes the same edits before it repairs
-every mode.
+met4. The global-route stage therefore balances again on its route estimates
+before its repair, and each of the two ECO stages on the routed database, with
+the stage's starting extraction at the kit's maximum rules and the func
+constraints alone. All three use the same procedure
+(``flow/clock_balance.tcl``), which the ECO stages count in
+``flow/eco_balance.tcl``.
+
+The balance first looks for registers and macro clock pins on a tree net that
+also feeds clock buffers or gates. No pad reaches such a sink, because it is
+not on a leaf. In run F11 ``gen_table[1].u_sine_table.data_0[5]`` shared a
+level-3 tree buffer's net with nine pad chains and came 0.94 ns before the
+latest ``clk_dsp`` sink. Each such group of sinks gets a buffer of its own at
+its centroid, a clkbuf_4 for up to four sinks and a clkbuf_16 for more, unless
+its median is within 0.25 ns of the domain's latest leaf. The new buffer then
+drives a leaf like any other.
+
+Next, a chain of branch pads whose leaves' middle is later than the domain's
+middle leaf loses pads, and a late leaf loses its own leaf pads. Every early
+leaf then gets clkbuf_2 pads up to the domain's latest leaf, as at the clock
+stage. In the second ECO stage only leaves more than 0.25 ns early gain pads,
+still counted up to the latest leaf. On E22's database that meant 92 pads in
+place of 330, with the leaves from 4.760 to 5.010 ns on our extraction.
+
+Then, with the shift constraints alone, the balance aligns the domains'
+``scan_clk`` spreads again in the same way as the shift hold stage below. The
+stage's repair session makes the same edits before it repairs every mode.
 
 In shift every register takes ``scan_clk``, which enters ``clk_dsp`` and
 ``clk_smp`` at the controllers' scan muxes under the PLL pins and ``clk_fab``

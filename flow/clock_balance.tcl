@@ -146,8 +146,11 @@ proc balance_remove_pad {inst} {
 # the pads below their net leave them early: in run F11 gen_table[1].u_sine_table.data_0[5]
 # shared a level-3 tree buffer's net with nine pad chains and was clk_dsp's earliest sink, at
 # 4.190 ns against leaves from 4.672 to 5.131 ns (0.941 ns of skew against 0.6). Such sinks get
-# a buffer of their own at their centre, which makes them a leaf that the pads can balance.
-set balance_split_cell sky130_fd_sc_hd__clkbuf_4
+# a buffer of their own at their centre, which makes them a leaf that the pads can balance: a
+# clkbuf_4 for up to four sinks and a clkbuf_16, as the clock stage's leaves, for more. Sinks
+# whose median is within one split delay of the latest leaf are left, since the buffer would make
+# them the latest and lift every other leaf.
+set balance_split_delay 0.25
 
 proc balance_split {cell load_pins location name net_name} {
   set pins {}
@@ -168,12 +171,13 @@ proc balance_split {cell load_pins location name net_name} {
 }
 
 proc balance_split_mixed {root_name tag} {
-  global balance_split_cell
+  global balance_split_delay
   set block [ord::get_db_block]
   set root [$block findInst $root_name]
   if {$root eq "NULL"} {
     error "clock balance: root $root_name not found"
   }
+  set latest [tcl::mathfunc::max {*}[lmap leaf [balance_leaves $root_name] {balance_median [lindex $leaf 0]}]]
   set split 0
   set stack [list [[$root findITerm X] getNet]]
   while {[llength $stack]} {
@@ -201,6 +205,14 @@ proc balance_split_mixed {root_name tag} {
     if {![llength $sinks] || ![llength $children]} {
       continue
     }
+    set latencies [lsort -real [lmap iterm $sinks {get_property [balance_pin $iterm] arrival_max_rise}]]
+    set median [lindex $latencies [expr {[llength $latencies] / 2}]]
+    if {$median > $latest - $balance_split_delay} {
+      puts [format "clock balance: %d sinks of %s at %.3f ns, within a split delay of the latest leaf (%.3f ns), stay" \
+        [llength $sinks] [$net getName] $median $latest]
+      continue
+    }
+    set cell [expr {[llength $sinks] <= 4 ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__clkbuf_16"}]
     set x 0
     set y 0
     set names {}
@@ -211,17 +223,19 @@ proc balance_split_mixed {root_name tag} {
       lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     set location [list [ord::dbu_to_microns [expr {$x / [llength $sinks]}]] [ord::dbu_to_microns [expr {$y / [llength $sinks]}]]]
-    balance_split $balance_split_cell $names $location clock_leaf_split_${tag}_$split clock_leaf_split_${tag}_${split}_clock
-    puts "clock balance: [llength $sinks] sinks of [$net getName], which feeds [llength $children] clock cells, get their own buffer"
+    balance_split $cell $names $location clock_leaf_split_${tag}_$split clock_leaf_split_${tag}_${split}_clock
+    puts [format "clock balance: %d sinks of %s at %.3f ns, which feeds %d clock cells, get a %s" \
+      [llength $sinks] [$net getName] $median [llength $children] $cell]
     incr split
   }
   return $split
 }
 
 # tag names the pads (clock_leaf_pad_<tag>_N), so that a second balance adds no name twice.
-# Early leaves are padded up to the latest leaf less the tolerance. A later ECO stage balances
-# with a tolerance, so that only leaves far from the rest gain pads: on build B8's routed
-# database (E22) a balance without one added 330 pads, which lifted every leaf below the middle.
+# Early leaves are padded up to the latest leaf, and a leaf within the tolerance of it gains no
+# pad. A later ECO stage balances with a tolerance, so that only leaves far from the rest gain
+# pads: on build B8's routed database (E22) a balance without one added 330 pads, and one with
+# 0.25 ns added 92.
 proc balance_clocks {{tag eco} {tolerance 0.0}} {
   global balance_roots balance_pad_cell balance_pad_delay
   set block [ord::get_db_block]
@@ -289,7 +303,10 @@ proc balance_clocks {{tag eco} {tolerance 0.0}} {
       set round_added 0
       foreach leaf $leaves latency $medians {
         set net [lindex $leaf 0]
-        set pads [expr {int(floor(($target - $tolerance - $latency) / $balance_pad_delay + 0.25))}]
+        if {$target - $latency < $tolerance} {
+          continue
+        }
+        set pads [expr {int(floor(($target - $latency) / $balance_pad_delay + 0.25))}]
         if {$pads < 1} {
           continue
         }
@@ -305,7 +322,7 @@ proc balance_clocks {{tag eco} {tolerance 0.0}} {
         }
       }
       set sorted [lsort -real $medians]
-      puts [format "clock balance %s round %d: %d leaves from %.3f to %.3f ns, target %.3f less %.3f, %d pads added" \
+      puts [format "clock balance %s round %d: %d leaves from %.3f to %.3f ns, target %.3f, tolerance %.3f, %d pads added" \
         $clock $round [llength $leaves] [lindex $sorted 0] [lindex $sorted end] $target $tolerance $round_added]
       if {!$round_added} {
         break

@@ -21,8 +21,8 @@ read_corners $start
 
 source flow/clock_balance.tcl
 # The stage's name tags its cells' names, so that a later stage adds no name twice. The first
-# stage pads every early leaf up to the latest; a later one leaves a tolerance of 0.25 ns, within
-# the 0.6 ns skew target.
+# stage pads every early leaf up to the latest, and a later one only the leaves more than
+# 0.25 ns early.
 if {$mode eq "func"} {
   balance_clocks $stage [expr {$stage eq "eco_1" ? 0.0 : 0.25}]
 } else {
