@@ -128,9 +128,11 @@ foreach inst [$block getInsts] {
 }
 
 # wide rule
-# The clock nets lose their wide rule for the whole stage, and the database keeps them without
-# it. The detailed router reroutes parts of untouched neighbours, trunks among them, and with the
-# rule in place it left trunk nets open while reporting no violation: one in trial E17
+# The clock nets lose their wide rule for the whole stage and get it back in the database that
+# the stage writes, so that the next stage knows them. Build B8's first stage (E22) wrote them
+# without it, and its second stage (E23) found no wide net to keep. The detailed router reroutes
+# parts of untouched neighbours, trunks among them, and with the rule in place it left trunk
+# nets open while reporting no violation: one in trial E17
 # (clock_trunk_smp_1_clock, rerouted as a neighbour) and three in E20 (clock_trunk_fab_0_clock,
 # clock_trunk_smp_0_clock and clock_trunk_smp_1_clock, whose wires the stage had kept), which
 # sign-off's LVS found (runs F9 and F10). Their wires as routed stay as wide as they are. With
@@ -566,5 +568,11 @@ for {set round 1} {$round <= 4} {incr round} {
 check_antennas
 report_design_area
 
+dict for {name rule} $wide_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+}
 global_connect
 write_db $::env(BUILD_DIR)/$stage.odb
