@@ -260,6 +260,19 @@ proc antenna_nets {report} {
 # and get new route guides; the new cells are legalized with every other cell locked. The names
 # of both nets are returned.
 set antenna_buffer_cell sky130_fd_sc_hd__buf_8
+proc net_has_diodes {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "net_has_diodes: net $name not found"
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc buffer_antenna_gates {names} {
   global stage antenna_buffer_cell
   set block [ord::get_db_block]
@@ -556,13 +569,17 @@ for {set round 1} {$round <= 4} {incr round} {
   if {![llength $names]} {
     break
   }
-  set buffered [buffer_antenna_gates $names]
+  # The repair comes first, on the nets as routed. In E23 it ran after the buffers and stopped
+  # the stage with a segmentation fault in its diode placement (setDiodeLoc), on nets that had
+  # lost their diodes and wires and that it judged from their new route guides.
+  set with_diodes [lmap name $names {expr {[net_has_diodes $name] ? $name : [continue]}}]
+  # The router routes one iteration from detailed routing (GRT-0121).
+  repair_antennas -iterations 1 -allow_congestion
+  set buffered [buffer_antenna_gates $with_diodes]
   puts "$stage antenna round $round: gates buffered, nets routed again: $buffered"
   foreach name $buffered {
     dict set changed $name 1
   }
-  # The router routes one iteration from detailed routing (GRT-0121).
-  repair_antennas -iterations 1 -allow_congestion
   route_checked changed $route_args
 }
 check_antennas
