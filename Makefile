@@ -16,6 +16,7 @@ SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 
 LIB_SLOW := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_FAST := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_TYPICAL := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAM_LIBS := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
 # run-time copies of the SRAM LEFs with a gate area on every input pin, so that antenna repair
 # sees the nets into them
@@ -34,7 +35,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC := flow/flow.sdc $(SDC_FILES)
 STREAM_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 
-export DESIGN BUILD_DIR THREADS RTL_FILES DIE_WIDTH LIB_SLOW LIB_FAST SRAM_LIBS SRAM_LEFS SRAM_FLOW_LIBS
+export DESIGN BUILD_DIR THREADS RTL_FILES DIE_WIDTH LIB_SLOW LIB_FAST LIB_TYPICAL SRAM_LIBS SRAM_LEFS SRAM_FLOW_LIBS
 export TECH_LEF SC_LEF PLATFORM_DIR DONT_USE SYNTH_PERIOD_NS SDC_FUNC STREAM_GDS
 export TMPDIR := /tmp
 
@@ -171,6 +172,7 @@ route-detours: | $(BUILD_DIR)/reports
 	@grep -E '^detours: ' $(BUILD_DIR)/reports/detours.txt
 
 # clock skew and insertion at both corners in every mode
+# CORNERS="slow typical fast" adds the typical corner, for the integration notes' latencies.
 CLOCK_DB ?= $(BUILD_DIR)/cts.odb
 CORNERS := slow fast
 CLOCK_PARASITICS ?= placement
@@ -179,11 +181,13 @@ CLOCK_PARASITICS ?= placement
 CLOCK_SPEF_DIR ?=
 SPEF_NAME_slow := ss_100C_1v60.spef
 SPEF_NAME_fast := ff_n40C_1v95.spef
+SPEF_NAME_typical := tt_025C_1v80.spef
 clock-report: $(SRAM_FLOW_LIBS) | $(BUILD_DIR)/reports
 	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
 	  report=$(BUILD_DIR)/reports/clocks_$${mode}_$${corner}.txt; \
 	  spef=""; if [ -n "$(CLOCK_SPEF_DIR)" ]; then \
-	    if [ $$corner = slow ]; then spef=$(CLOCK_SPEF_DIR)/$(SPEF_NAME_slow); else spef=$(CLOCK_SPEF_DIR)/$(SPEF_NAME_fast); fi; fi; \
+	    case $$corner in slow) spef=$(CLOCK_SPEF_DIR)/$(SPEF_NAME_slow);; typical) spef=$(CLOCK_SPEF_DIR)/$(SPEF_NAME_typical);; \
+	      *) spef=$(CLOCK_SPEF_DIR)/$(SPEF_NAME_fast);; esac; fi; \
 	  CHECK_DB=$(CLOCK_DB) MODE=$$mode CORNER=$$corner PARASITICS=$(CLOCK_PARASITICS) SPEF=$$spef \
 	    $(OPENROAD) flow/report_clocks.tcl > $$report 2>&1 || status=1; \
 	  grep -E '^(FAIL|PASS) +[a-z_]+ (skew|insertion)|^clock report' $$report || { echo "no result in $$report"; status=1; }; \

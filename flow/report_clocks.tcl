@@ -22,8 +22,9 @@ proc ns {value} {
 # inputs
 switch $corner {
   slow { set cell_liberty $::env(LIB_SLOW) }
+  typical { set cell_liberty $::env(LIB_TYPICAL) }
   fast { set cell_liberty $::env(LIB_FAST) }
-  default { give_up "corner" "CORNER is '$corner', not slow or fast" }
+  default { give_up "corner" "CORNER is '$corner', not slow, typical or fast" }
 }
 set sdc_file constraints/$mode.sdc
 set parasitics placement
