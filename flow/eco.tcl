@@ -296,6 +296,13 @@ proc buffer_antenna_gates {names} {
     if {!$has_diodes} {
       continue
     }
+    # A clock net keeps its diodes and gets no buffer, which would unbalance its tree.
+    set clock_pins [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? 1 : [continue]}}]
+    set tree_net [regexp {^(clknet_|clock_|scan_pad_)} $name]
+    if {[$net getSigType] eq "CLOCK" || [llength $clock_pins] || $tree_net || [dict exists $::wide_names $name]} {
+      puts "buffer_antenna_gates: $name is a clock net and keeps its diodes"
+      continue
+    }
     # The diodes go: rerouting a net with 63 to 88 diode pins left 1,711 violations around them
     # in a trial on E22, and the buffer's gate needs none.
     foreach iterm [$net getITerms] {
