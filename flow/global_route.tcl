@@ -28,8 +28,15 @@ set_global_routing_layer_adjustment met1 0.5
 set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+# wall time of each step, since the stage took 1,516 s in build B8 with no record of where
+proc step_done {label} {
+  puts "global route stage: $label took [expr {[clock seconds] - $::step_start}] s"
+  set ::step_start [clock seconds]
+}
+set ::step_start [clock seconds]
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
+step_done "first route"
 
 # repair on global-route parasitics, then a fresh route
 # The incremental router stopped with GRT-0228 (an edge usage of 65535) after repair, so the
@@ -57,6 +64,7 @@ repair_design_free func -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.02 -repair_tns 100
 detailed_placement
+step_done "clock balance and repair"
 foreach entry $wide_nets {
   lassign $entry net rule
   $net setNonDefaultRule $rule
@@ -65,11 +73,13 @@ foreach entry $wide_nets {
 # them on met3 and most along table 0's read face, and the detailed router takes that over.
 global_route -congestion_iterations 50 -verbose -allow_congestion \
   -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
+step_done "second route"
 
 # antennas
 # The diodes' incremental route can meet congestion that the full route had cleared (GRT-0232),
 # so it is allowed here and the detailed router settles it.
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+step_done "antenna repair"
 check_placement -verbose
 check_antennas
 
