@@ -256,9 +256,9 @@ proc antenna_nets {report} {
 # 88 diodes each: about 770 um of met4 from a repeater 700 um south into a pin whose gate area
 # is 0.06 um2 (net15499 at 20,608 against 17,414). Each such net gets a buf_8 beside each gate
 # that it drives, outside the macro for a macro pin, so that the long wire ends on 0.74 um2 of
-# gate and a short one reaches the pin; the net's diodes are removed. Both nets lose their wires
-# and get new route guides; the new cells are legalized with every other cell locked. The names
-# of both nets are returned.
+# gate and a short one reaches the pin. The net keeps two of its diodes. Both nets lose their
+# wires and get new route guides, and the new cells are legalized with every other cell locked.
+# The names of both nets are returned.
 set antenna_buffer_cell sky130_fd_sc_hd__buf_8
 proc net_has_diodes {name} {
   set net [[ord::get_db_block] findNet $name]
@@ -303,13 +303,25 @@ proc buffer_antenna_gates {names} {
       puts "buffer_antenna_gates: $name is a clock net and keeps its diodes"
       continue
     }
-    # The diodes go: rerouting a net with 63 to 88 diode pins left 1,711 violations around them
-    # in a trial on E22, and the buffer's gate needs none.
+    if {![llength $gates]} {
+      puts "buffer_antenna_gates: $name drives no gate and is left"
+      continue
+    }
+    # All but the two diodes nearest the first gate go. Rerouting a net with 63 to 88 diode pins
+    # left 1,711 violations around them in a trial on E22. With none kept (E23), the long wire
+    # up to the new buffer broke the met3 ratio of 400 on the next route (519 on net15502), and
+    # each antenna round found nets of the round before.
+    set origin [[lindex $gates 0] getBBox]
+    set ranked {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-        odb::dbInst_destroy $inst
+        set box [$inst getBBox]
+        lappend ranked [list $inst [expr {abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin])}]]
       }
+    }
+    foreach entry [lrange [lsort -integer -index 1 $ranked] 2 end] {
+      odb::dbInst_destroy [lindex $entry 0]
     }
     lappend rerouted $name
     foreach gate $gates {
