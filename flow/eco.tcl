@@ -457,7 +457,14 @@ foreach mode $modes {
   set_mode $mode
   unset_case_analysis [get_ports {test_mode scan_en}]
 }
+# Weak buffers stay out of this repair. Its new nets are timed on estimates, and routed they came
+# out two to three times as long: in F11 a clkbuf_1 that it had placed drove 141.6 fF against
+# 81.49, and in E23 a clkbuf_2 drove 164 fF at 1.36 ns of slew into the AHB read crossing, which
+# then missed its 10 ns bound by 0.594 ns.
+set weak_buffers {*__clkbuf_1 *__clkbuf_2 *__buf_1 *__buf_2}
+set_dont_use $weak_buffers
 repair_design -slew_margin 10 -cap_margin 20
+unset_dont_use $weak_buffers
 foreach mode $modes {
   set_mode $mode
   foreach port {test_mode scan_en} value [dict get $test_values $mode] {
