@@ -944,7 +944,9 @@ findings:
        register about 0.67 ns.
      - major
      - The tolerance now only decides which leaves gain pads, and their pads
-       are counted up to the latest leaf, as in the first stage. The shift
+       are counted up to the latest leaf, as in the first stage. It is
+       0.35 ns, since 0.25 ns padded 182 leaves of a 0.296 ns spread in a
+       third stage (E24). A leaf can then stay up to 0.35 ns early. The shift
        alignment is not changed (rows V18 and W8).
      - the clock report in every mode, after the second stage.
    * - X3

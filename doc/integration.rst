@@ -17,11 +17,13 @@ Hand-off views
 ``make views`` builds the views into ``build/oakengates/views`` from the final
 database, its GDS and sign-off's own extraction of them, which a run of
 sign-off's parasitics check alone writes first. ``make signoff`` builds them
-ahead of the whole sign-off run. None is committed yet; the release run will
-commit the abstract and the timing models, and sign-off will then hold them
-equal to the ones each run builds. The timing models and the constraints
-come in one set for each mode at each corner, where ss is 1.60 V and 100 C, tt
-is 1.80 V and 25 C and ff is 1.95 V and -40 C.
+ahead of the whole sign-off run. The abstract depends only on the floorplan's
+pins, the layers in use and the keep-out, so it is committed as
+``views/oakengates.lef``, and each sign-off run holds it equal to the one just
+built. The timing models, netlists, parasitics and per-mode constraints follow
+from each routed layout and are built, not committed. The timing models and
+the constraints come in one set for each mode at each corner, where ss is
+1.60 V and 100 C, tt is 1.80 V and 25 C and ff is 1.95 V and -40 C.
 
 .. list-table::
    :header-rows: 1

@@ -867,9 +867,12 @@ drives a leaf like any other.
 Next, a chain of branch pads whose leaves' middle is later than the domain's
 middle leaf loses pads, and a late leaf loses its own leaf pads. Every early
 leaf then gets clkbuf_2 pads up to the domain's latest leaf, as at the clock
-stage. In the second ECO stage only leaves more than 0.25 ns early gain pads,
-still counted up to the latest leaf. On E22's database that meant 92 pads in
-place of 330, with the leaves from 4.760 to 5.010 ns on our extraction.
+stage. In the second ECO stage only leaves more than 0.35 ns early gain pads,
+still counted up to the latest leaf. On E22's database a tolerance of 0.25 ns
+meant 92 pads in place of 330, with the leaves from 4.760 to 5.010 ns on our
+extraction, and on the database after it a tolerance of 0.25 ns still padded
+182 leaves of a spread of 0.296 ns by one pad each, so the tolerance is
+0.35 ns.
 
 Then, with the shift constraints alone, the balance aligns the domains'
 ``scan_clk`` spreads again in the same way as the shift hold stage below. The

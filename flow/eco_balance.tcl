@@ -22,9 +22,10 @@ read_corners $start
 source flow/clock_balance.tcl
 # The stage's name tags its cells' names, so that a later stage adds no name twice. The first
 # stage pads every early leaf up to the latest, and a later one only the leaves more than
-# 0.25 ns early.
+# 0.35 ns early. With 0.25 ns, a third stage on build B8 (E24) padded 182 leaves of a clk_dsp
+# spread of 0.296 ns, each by one pad, and routed 2,892 nets again.
 if {$mode eq "func"} {
-  balance_clocks $stage [expr {$stage eq "eco_1" ? 0.0 : 0.25}]
+  balance_clocks $stage [expr {$stage eq "eco_1" ? 0.0 : 0.35}]
 } else {
   balance_shift $stage
 }
