@@ -471,7 +471,9 @@ foreach mode $modes {
     set_case_analysis $value [get_ports $port]
   }
 }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# The setup margin covers what the route takes back: 0.10 ns in B8's first stage (E22) and
+# 0.15 ns in its third (E24), where the repair had read +0.10 ns and the route left -0.045 ns.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -repair_tns 100
 report_scenes
 set added 0
