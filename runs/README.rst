@@ -1057,3 +1057,36 @@ figure.
      - 563,802 (sign-off cell area)
      - 61 min (12 threads); whole make signoff 5 h 10 min
      - build-b8
+   * - E23
+     - as G13, ECO scripts of ``0b31451``, on E22 with its clock nets' wide rule copied back from D9
+     - B8's second ECO stage: 1 split buffer, 40 pads removed and 92 added, shift 4 pads; 141 cells added, 6 resized; 1,928 nets routed again; antenna rounds 7, 4, 3, 1 with four table 2 ``din0`` nets given buffers. A first try stopped in the antenna repair (segmentation fault)
+     - -0.594 (own extraction, func and capture: the AHB read crossing)
+     - -
+     - +0.016 (own extraction, shift)
+     - -
+     - 0 router violations, 0 antenna nets
+     - -
+     - 3,698 s (12 threads)
+     - eco-stage-two
+   * - F12
+     - as E23: ``make signoff ECO_ROUNDS=2 THREADS=12 SIGNOFF_ARGS=--record`` on B8's stages up to E22
+     - sign-off of E23: SIGNOFF FAIL on F11's antenna and hold rows, which matched nothing; open on setup and 2 slew pins; clock report: every skew met (clk_dsp 0.306 ns), insertion 5.06 to 5.66 ns at ss
+     - -0.593 (func and capture, AHB read crossing, 19 endpoints)
+     - -5.531
+     - +0.017
+     - -
+     - clean; LVS clean; no antenna net
+     - 563,763 (sign-off cell area)
+     - views 606 s, sign-off 3,393 s with own checks beside it (12 threads)
+     - eco-stage-two
+   * - E24
+     - as G13, ECO scripts of ``30f9de1``, on E23 (trial of a third stage)
+     - B8's third ECO stage: 182 pads added (tolerance 0.25 ns), 195 cells added, 1 resized, 2,892 nets routed again, one antenna round (2 nets)
+     - -0.045 (own extraction, func and capture)
+     - -
+     - +0.041 (own extraction)
+     - -
+     - 0 router violations, 0 antenna nets
+     - -
+     - 2,963 s (8 threads, beside F12)
+     - eco-stage-two
