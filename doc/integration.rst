@@ -214,11 +214,10 @@ Clocks
      - every register in shift, the ``clk_fab`` domain in capture
 
 The table gives the clock insertion delay from each clock's pin to its
-earliest and latest register or macro clock pin, from our clock report on F8's
-final database with sign-off's extraction. The ss and ff columns come from
-``make clock-report`` in F8. The report covers only those two corners, so the
-tt column was measured for these notes with the same report script on the same
-database, with sign-off's tt extraction and the typical Liberty.
+earliest and latest register or macro clock pin, from our clock report on run
+F13's final database with sign-off's extraction (``make clock-report``, with
+``CORNERS="slow typical fast"`` for the tt column). F13 is a sign-off run of
+build B8 after its third ECO stage, E24 (run record eco-stage-two).
 
 .. list-table::
    :header-rows: 1
@@ -230,49 +229,49 @@ database, with sign-off's tt extraction and the typical Liberty.
      - ff (ns)
    * - ``clk_dsp``
      - func
-     - 5.268 to 5.540
-     - 2.915 to 3.090
-     - 1.925 to 2.051
+     - 4.795 to 5.066
+     - 2.652 to 2.815
+     - 1.751 to 1.863
    * - ``clk_dsp``
      - capture
-     - 5.873 to 6.144
-     - 3.220 to 3.395
-     - 2.115 to 2.241
+     - 5.398 to 5.669
+     - 2.957 to 3.120
+     - 1.941 to 2.053
    * - ``clk_smp``
      - func
-     - 5.015 to 5.232
-     - 2.796 to 2.896
-     - 1.837 to 1.919
+     - 4.640 to 4.829
+     - 2.580 to 2.706
+     - 1.702 to 1.789
    * - ``clk_smp``
      - capture
-     - 5.582 to 5.798
-     - 3.084 to 3.183
-     - 2.017 to 2.099
+     - 5.207 to 5.396
+     - 2.869 to 2.995
+     - 1.884 to 1.970
    * - ``clk_fab``
      - func
-     - 3.099 to 3.171
-     - 1.693 to 1.754
-     - 1.112 to 1.166
+     - 2.898 to 3.088
+     - 1.598 to 1.681
+     - 1.050 to 1.103
    * - ``scan_clk``
      - shift, every register
-     - 8.275 to 8.617
-     - 4.613 to 4.864
-     - 3.013 to 3.231
+     - 7.579 to 7.850
+     - 4.189 to 4.392
+     - 2.753 to 2.908
    * - ``scan_clk``
      - capture, ``clk_fab`` domain
-     - 8.544 to 8.617
-     - 4.803 to 4.864
-     - 3.176 to 3.231
+     - 7.650 to 7.839
+     - 4.308 to 4.392
+     - 2.856 to 2.908
 
 The specification asks at most 3.5 ns of insertion on the PLL clocks, which
 is met at tt and ff and missed at ss (see Open items). Capture adds about
 0.6 ns at ss because the clock then passes the controller's gate and scan mux.
 The controllers' own flops hang on the PLL wire ahead of the mode mux and are
-reached in 0.272 ns at ss, 0.153 ns at tt and 0.105 ns at ff, in every mode,
+reached in 0.272 ns at ss, 0.154 ns at tt and 0.105 ns at ff, in every mode,
 including shift, where the PLLs keep running. Skew is within 0.6 ns in every
-domain at all three corners (at ss 0.271 ns on ``clk_dsp``, 0.217 ns on
-``clk_smp`` and 0.073 ns on ``clk_fab``, and 0.342 ns over every register in
-shift). The timing models carry their own clock tree figures for each clock
+domain at all three corners (at ss 0.271 ns on ``clk_dsp``, 0.189 ns on
+``clk_smp`` and ``clk_fab``, and 0.271 ns over every register in shift).
+The timing models carry their own clock tree figures for each clock
 (``max_clock_tree_path`` and ``min_clock_tree_path``), which the top's tree can
 be balanced against.
 
@@ -536,49 +535,29 @@ clipped pulse at either mode change.
 Open items
 ----------
 
-The block is not signed off. F8 ended ``SIGNOFF OPEN``, with every miss below
-listed as pending, and our clock report failed on insertion.
+The block is not signed off. The latest sign-off run, F13 (build B8 after
+its third ECO stage), has every miss below listed as pending, and our clock
+report fails on insertion. DRC, LVS, routing, antennas, hold, IR drop, power
+and equivalence pass there.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in F8
+     - Figure in F13
      - Note
    * - Setup at ss in func and capture
-     - -0.034 ns, 1 endpoint in func and 2 in capture (0.044 ns in all)
-     - inside target 3, ``partial_q[2]`` to ``sample_q[15]``, no port path
+     - -0.045 ns, 1 endpoint
+     - inside the estimator's divider, no port path
    * - Clock insertion at ss
-     - 5.540 ns (``clk_dsp``) and 5.232 ns (``clk_smp``) in func, 6.144 and
-       5.798 ns in capture, against 3.5 ns
+     - 5.066 ns (``clk_dsp``) and 4.829 ns (``clk_smp``) in func, 5.669 and
+       5.396 ns in capture, against 3.5 ns
      - met at tt and ff
-   * - Clock pin slew at tt
-     - 52 of 7,224 clock pins over 150 ps, worst 239.22 ps, in every mode
-     - on one wide ``clk_dsp`` leaf and the async FIFO word leaves
-   * - Capacitance at ss
-     - table 0's ``dout1[11]`` at 28.2 fF against 27.56 fF, in every mode
-     - one table read net
-   * - Antenna
-     - 1 net, a met4 wire into table 2's ``din0[17]``, ratio 20,136.93 against
-       16,718.84
-     - inside the block
+   * - Slew at ss
+     - ``u_record_store.u_record_b0_1.u_macro/addr0[1]`` at 1.518 ns against
+       1.5 ns, in every mode
+     - one record macro address pin
 
-F8 also failed two constraint checks, because the locked limits then gave
-``clk_dsp`` and ``clk_smp`` no entry in shift and asked a 20 ns budget of
-``scan_in`` in capture, where its paths into 15 flops of the PLL domains had no
-bound. With the limits renewed and the capture constraints changed to match,
-sign-off's constraint checks (``sdc`` and ``constrained``) pass on F8's
-database. In F8, hold is met in every mode at every corner (+0.014 ns), and
-DRC, LVS, routing, IR drop, power and equivalence pass.
-
-Run F11 (build B8, the latest sign-off run, from one ``make signoff``) is the
-block as the flow now builds it; the figures above stay those of F8 until the
-notes are renewed from a signed-off run. In F11 DRC, LVS, routing, parasitics,
-IR drop (0.41%), power (123.5 mW) and equivalence pass, and the misses are:
-setup -0.032 ns at ss in func and capture (3 endpoints inside target 0), hold
--0.028 ns in shift at ff (4 endpoints) and -0.012 ns in func and capture at ff
-(1), 10 slew and 2 capacitance pins at ss on two nets, 4 antenna nets into
-table 2's ``din0`` pins, ``clk_dsp`` skew 0.941 ns at ss (table 1's macro clock
-pin the latest sink; 0.340 ns at ff) and insertion at ss of 5.131 ns
-(``clk_dsp``) and 4.829 ns (``clk_smp``) in func and 5.734 and 5.395 ns in
-capture (run record build-b8).
+Most figures above that are not in the clock table come from run F8 on build
+B4 and are not renewed yet (port budgets, pin timing, IR drop); the table of
+insertion delays is F13's.
