@@ -165,8 +165,8 @@ held every one of them at the ideal supply when it measured the block's own
 drop. A top that feeds fewer ends leaves more of the drop inside the block than
 was measured.
 
-The limit is 3% a rail over both levels, since the drops add. In F8 the block
-took the figures below at 1.80 V, with the workload's power of 125.9 mW and the
+The limit is 3% a rail over both levels, since the drops add. In F13 the block
+took the figures below at 1.80 V, with the workload's power of 123.8 mW and the
 specification's 5 mW for each record macro and 4 mW for each table macro. The
 rest of the 3% is left for the chip's grid up to the strap ends.
 
@@ -178,11 +178,11 @@ rest of the 3% is left for the chip's grid up to the strap ends.
      - Worst point
      - Left for the top
    * - ``VDD``
-     - 0.41% (7.44 mV)
+     - 0.41% (7.40 mV)
      - ``u_record_store.u_record_b1_2.u_macro`` at (1947.87, 1683.33)
      - 2.59% (46.6 mV)
    * - ``VSS``
-     - 0.39% (6.99 mV)
+     - 0.39% (6.96 mV)
      - the same macro
      - 2.61% (47.0 mV)
 
@@ -558,6 +558,5 @@ and equivalence pass there.
        1.5 ns, in every mode
      - one record macro address pin
 
-Most figures above that are not in the clock table come from run F8 on build
-B4 and are not renewed yet (port budgets, pin timing, IR drop); the table of
-insertion delays is F13's.
+The insertion delays and the IR drop above are F13's. The port budgets and pin
+timing still come from run F8 on build B4 and are not renewed yet.

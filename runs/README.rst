@@ -1090,3 +1090,14 @@ figure.
      - -
      - 2,963 s (8 threads, beside F12)
      - eco-stage-two
+   * - F13
+     - as E24: ``make signoff ECO_ROUNDS=3 THREADS=12 SIGNOFF_ARGS=--record`` at ``d961085`` on B8's stages up to E24
+     - sign-off of E24: SIGNOFF FAIL on F11's antenna and hold rows, which matched nothing; open on setup and 1 slew pin; clock report: every skew met (clk_dsp 0.271 ns), insertion 5.07 to 5.67 ns at ss
+     - -0.045 (func and capture, 1 endpoint)
+     - -0.045
+     - +0.043
+     - -
+     - clean; LVS clean; no antenna net
+     - 564,813 (sign-off cell area)
+     - views 574 s, sign-off 2,991 s with own checks beside it (12 threads)
+     - eco-stage-two

@@ -136,3 +136,82 @@ On its own extraction E24 meets the AHB crossing by 0.250 ns, and hold by
 ``u_estimator.u_lsq_fit.u_reciprocal_divider.remainder[20]``, where the
 repair had read +0.10 ns. The route took back 0.15 ns, against 0.10 ns in E22.
 The stage's setup margin is now 0.15 ns (from 0.05 ns); this was not run.
+
+F13: sign-off of E24
+--------------------
+
+E24's database and reports were copied into the clone's build folder, the
+clone was moved to ``d961085`` and the checkpoints from the global route to
+E24 were touched in order, so that ``make signoff ECO_ROUNDS=3 THREADS=12
+SIGNOFF_ARGS=--record`` made only the fill, the GDS, the views and the
+sign-off run. ``d961085`` differs from ``30f9de1`` in the ECO stage's balance
+tolerance and setup margin and in log lines of the global route stage, none
+of which ran. The views took 574 s, the sign-off run 2,991 s and our own
+checks, beside it, 894 s. Its verdict::
+
+   FAIL  antenna      nothing fails under the pending row
+         oakengates:antenna:nets: remove the row
+   OPEN  electrical   slew: 1 pins over; worst
+         u_record_store.u_record_b0_1.u_macro/addr0[1] 1.518 ns (at most 1.5)
+   FAIL  slack        nothing fails under the pending row
+         oakengates:slack:hold/*: remove the row;
+         setup/func/ss_100C_1v60: -0.044734 ns,
+         u_estimator.pass_length[1]$_DFFE_PP_/Q to
+         u_estimator.u_lsq_fit.u_reciprocal_divider.remainder[20]$_SDFFE_PP0P_/D;
+         1 of 15126 endpoints miss
+   SIGNOFF FAIL oakengates (not signed off): 27 passed; failed: antenna,
+   slack; open: electrical
+
+Every other group passed, DRC, LVS and routing among them. Hold is +0.043 ns
+at worst. Figures: 123.84 mW, IR drop 0.411% on VDD and 0.386% on VSS,
+63,241 placed cells, the same bench figures as F12. ``runs/signoff.csv`` is
+renewed from F13, and the antenna and hold rows are removed, as are the own
+rows for clock skew. A run of ``signoff run --only slack,electrical,antenna``
+of ``b7e99cb`` on the same database, with its own ``--out``, checks the
+renewed rows (below).
+
+Our clock report on F13: ``clk_dsp`` skew 0.271 ns at ss in func and capture,
+``clk_smp`` 0.189 ns, ``clk_fab`` 0.189 ns and 0.271 ns over every
+``scan_clk`` register in shift; insertion at ss 5.066 ns (``clk_dsp``) and
+4.829 ns (``clk_smp``) in func, 5.669 and 5.396 ns in capture; within 3.5 ns
+at tt (``make clock-report CORNERS=typical``) and ff. Every other own check
+passed.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - F11 (one ECO stage)
+     - F12 (two)
+     - F13 (three)
+   * - setup at ss
+     - -0.032 ns, 3 endpoints
+     - -0.593 ns, 19 endpoints (AHB read crossing)
+     - -0.045 ns, 1 endpoint
+   * - hold
+     - -0.028 ns
+     - +0.017 ns
+     - +0.043 ns
+   * - slew and capacitance pins at ss
+     - 10 and 2
+     - 2 and 0
+     - 1 and 0
+   * - antenna nets
+     - 4
+     - 0
+     - 0
+   * - clk_dsp skew at ss
+     - 0.941 ns
+     - 0.306 ns
+     - 0.271 ns
+   * - views, sign-off and own checks
+     - 97 min, one after another
+     - 67 min
+     - 60 min
+
+Not run: a stage with the 0.15 ns setup margin, the 0.35 ns balance tolerance
+or the buffered net that keeps two diodes, and a whole ``make signoff`` from an
+empty build folder with this flow.
