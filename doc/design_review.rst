@@ -867,8 +867,11 @@ cases. Its findings:
        ss and 0.523 ns for ``clk_dsp``. Run F10 (the stage on build B6's D7,
        2,017 pads) failed it by more: 0.813 ns for ``clk_dsp`` and 2.221 ns
        over ``scan_clk`` in shift at ss. The balance is now counted at global
-       route first (build B7), which leaves the stage less to pad; not yet
-       measured after a route.
+       route first (build B7), and every ECO stage balances again on the
+       wires of the one before. F11 (one stage) read 0.941 ns for
+       ``clk_dsp``, from a sink that no pad reached (row X1); F12 (two
+       stages) read 0.306 ns and F13 (three) 0.271 ns for ``clk_dsp`` and
+       over ``scan_clk`` in shift at ss, both met.
    * - W7
      - The routed balance is counted at ss alone, so a leaf padded with cells
        against a late wire detour may part from it at ff; capture is never
