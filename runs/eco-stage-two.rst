@@ -167,7 +167,7 @@ at worst. Figures: 123.84 mW, IR drop 0.411% on VDD and 0.386% on VSS,
 63,241 placed cells, the same bench figures as F12. ``runs/signoff.csv`` is
 renewed from F13, and the antenna and hold rows are removed, as are the own
 rows for clock skew. A run of ``signoff run --only slack,electrical,antenna``
-of ``b7e99cb`` on the same database, with its own ``--out``, checks the
+of ``b7e99cb`` on the same database, with its own ``--out``, checked the
 renewed rows (below).
 
 Our clock report on F13: ``clk_dsp`` skew 0.271 ns at ss in func and capture,
@@ -215,3 +215,9 @@ Before and after
 Not run: a stage with the 0.15 ns setup margin, the 0.35 ns balance tolerance
 or the buffered net that keeps two diodes, and a whole ``make signoff`` from an
 empty build folder with this flow.
+
+The check of the renewed rows, ``signoff run --only slack,electrical,antenna``
+of ``b7e99cb`` on F13's database (``--out build/oakengates/signoff-pending13``),
+ended ``SIGNOFF PARTIAL``: antenna passes, and slack and electrical are open
+under their rows (setup -0.044734 ns, hold +0.043021 ns). DRC and LVS were not
+run again.
