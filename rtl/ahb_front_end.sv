@@ -1,8 +1,8 @@
 // AHB-Lite front end on clk_fab. Every address phase is checked here, and a bad
 // access gets the two-cycle ERROR without crossing. A good access is held in the
 // request fields and sent to clk_dsp with a four-phase handshake, with wait states
-// until the acknowledge returns. A transfer caught by a clk_dsp reset ends with
-// ERROR instead.
+// until the acknowledge returns. A transfer caught by a clk_dsp reset, or whose
+// data phase is under way when our own reset acts, ends with ERROR instead.
 module ahb_front_end
   import oakengates_pkg::*;
 #(
@@ -90,6 +90,28 @@ module ahb_front_end
   assign writable = (in_registers && register_writable) || in_targets || in_table;
   assign accepted = size_ok && (hwrite ? writable : readable) && !dsp_hold;
 
+  // data phase record
+  // phase_open is high while a data phase of ours has not ended. It has no reset
+  // and holds while the domain is in reset, so a transfer that our reset caught
+  // is still known when the handshake ends, and is then ended with ERROR. A
+  // clk_dsp hold seen while we are in reset sets it, since a transfer caught by
+  // both resets cannot have been answered; this also gives it a known value after
+  // power-on, when all three resets overlap.
+  logic phase_open;
+  logic phase_open_next;
+  logic caught;
+
+  assign phase_open_next = address_phase || (phase_open && !hreadyout);
+  assign caught = phase_open && !hreadyout;
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      phase_open <= phase_open_next;
+    end else if (dsp_hold) begin
+      phase_open <= 1'b1;
+    end
+  end
+
   // transfer sequence
   logic can_raise;
 
@@ -106,11 +128,20 @@ module ahb_front_end
 
     case (state)
       // We show wait states from reset until our own handshake has ended, so that
-      // a transfer placed on the bus meanwhile is held and then taken normally.
+      // a transfer placed on the bus meanwhile is held and then taken normally. A
+      // data phase that our reset caught ends with ERROR once the handshake ends.
+      // An unknown record after power-on takes the else branch in four-state
+      // simulation.
       STATE_READY: begin
         ready_next = !crossing_hold;
         error_next = 1'b0;
-        if (address_phase) begin
+        if (caught) begin
+          ready_next = 1'b0;
+          if (!crossing_hold) begin
+            error_next = 1'b1;
+            state_next = STATE_ERROR;
+          end
+        end else if (address_phase) begin
           ready_next = 1'b0;
           if (!accepted) begin
             error_next = 1'b1;
