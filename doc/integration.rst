@@ -458,7 +458,8 @@ included, always complete. The specification gives the details
        clears the FIFO read side and ``read_count`` and waits for a new gate
        rise. The AHB front end answers every transfer with ERROR.
    * - ``rst_fab_n``
-     - the AHB front end returns to idle
+     - the AHB front end returns to idle, and a transfer caught in its data
+       phase ends with ERROR once the handshake has ended
      - ``clk_dsp`` takes no host request until the handshake ends
 
 At the ports, ``hreadyout`` is low while the AHB front end is in reset or in

@@ -178,8 +178,9 @@ ignore writes.
      - STATUS
      - R
      - 0
-     - [0] estimator reading a bank, [1] that bank, [2] a fit has completed,
-       [3] hold granted, [4] held bank
+     - [0] estimator reading a bank's N samples, [1] that bank, [2] a fit has
+       completed, [3] hold granted, [4] held bank; [1] and [4] keep their last
+       values (0 after ``rst_dsp_n``)
    * - 0x0010
      - PULSE_COUNT
      - R
@@ -230,7 +231,8 @@ ignore writes.
      - R
      - 0
      - [7:0] pulses dropped for want of a free bank, as carried by the last
-       fitted record's descriptor, wrapping
+       fitted record's descriptor, wrapping; capture keeps the count, and only
+       ``rst_smp_n`` clears it
    * - 0x0100 + 0x20 t
      - DELAY(t)
      - RW
@@ -291,15 +293,21 @@ Where requests meet
   the same cycle, the value returned is undefined, because the macro's two
   ports are on unrelated clocks.
 - Setting HOLD raises a request. The grant, seen in STATUS and HOLD_STATUS, comes
-  within a few ``clk_smp`` cycles if a bank qualifies, and otherwise after the
+  within 4 ``clk_smp`` cycles and then 4 ``clk_dsp`` cycles of the response to
+  the CONTROL write if a bank qualifies, and otherwise after the
   next fit. Clearing HOLD releases the bank, and HOLD_STATUS shows not granted
   once capture has seen the release.
 - A table write still waiting when the ``clk_dsp`` hold begins ends with
   ERROR, but may already have been written if ``clk_dsp`` performed it just
   before.
-- A write whose data phase is under way when ``rst_fab_n`` falls may be
-  performed with the write data then on the bus, because the front end sees the
-  reset only after its synchronizer.
+- A transfer whose data phase is under way when the front end sees
+  ``rst_fab_n`` through its synchronizer ends with the two-cycle ERROR once the
+  handshake has ended. A write ended this way may have been performed, with
+  the write data then on the bus. A transfer placed on the bus during the reset
+  or its handshake waits and is then taken normally.
+- When ``rst_fab_n`` and a ``clk_dsp`` reset overlap, power-on included, the
+  front end ends its handshake with the two-cycle ERROR even if no transfer was
+  under way, because it cannot tell.
 - A read of UNDERRUN_COUNT while ``clk_smp`` is in reset may return a mixture
   of the old count and zero.
 - If several accesses are pending, the front end takes them one at a time in

@@ -20,8 +20,10 @@ Normal operation
 Samples arrive at 60 MS/s on ``clk_smp``. While ``adc_gate`` is high the capture
 unit writes one 32-bit word per sample into the record bank that is filling. A
 bank is three 512x32 macros, so a record holds up to 1536 samples. A pulse of
-fewer than 64 samples is discarded, and samples past 1536 are dropped and the
-record is marked truncated. When the gate falls the bank is swapped, and its
+fewer than 64 samples is discarded and is never counted as dropped, and samples
+past 1536 are dropped and the record is marked truncated. When both banks are
+free, a pulse takes the one that capture did not start writing last, bank 0
+first after ``rst_smp_n``. When the gate falls the bank is swapped, and its
 descriptor (length N, truncated flag, pulse number) crosses to ``clk_dsp`` with
 the bank's ready toggle.
 
@@ -213,8 +215,9 @@ The 32-bit index wraps after 71.6 s, which is harmless because no echo waits
 that long.
 
 A start is sent for every accepted pulse, also one that finds no free bank, so
-echoes keep their timing while a bank is held. Until the first fit after a
-reset no echo is queued.
+echoes keep their timing while a bank is held. Until the first fit after
+``rst_dsp_n`` no echo is queued; after ``rst_smp_n`` alone, pulse starts use the
+last fit from before the reset.
 
 Estimator arithmetic
 --------------------
@@ -538,7 +541,8 @@ directly, so the tester controls reset.
        first word. ``clk_fab``: the AHB front end answers every transfer with
        ERROR
    * - ``rst_fab_n``
-     - the AHB front end returns to idle
+     - the AHB front end returns to idle, and a transfer caught in its data
+       phase ends with ERROR once the handshake has ended
      - ``clk_dsp``: the host request end is held and takes no request until the
        handshake ends
 
