@@ -966,3 +966,112 @@ findings:
      - minor
      - The paragraph is split in stage order.
      - the clock structure section.
+
+Review of the front end's reset record
+--------------------------------------
+
+The resets section and the interface changed so that a transfer caught by
+``rst_fab_n`` ends with ERROR instead of OKAY without effect, by a record of
+the bus's data phase that has no reset. The changed text was reviewed with
+only the requirements and the plan, by working concrete cases through it. The
+first record followed the front end's own ready and was set by a ``clk_dsp``
+hold seen in reset. Rows Y1 and Y3 led to the record that the plan now has,
+which follows the bus ready at every edge, in reset too. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - On a bus with another slave, that slave's data phase ends while the
+       front end is in reset and the bus accepts the master's write to us at
+       that edge. The front end captured nothing, and after the handshake the
+       write ended OKAY without effect.
+     - critical
+     - The record is updated at every edge, in reset too: bus ready high
+       loads it with whether an address phase to us was accepted. A transfer
+       accepted while the front end is in reset therefore ends with ERROR.
+     - reasoning only. The bench has one slave, whose ready is the bus ready,
+       so no run shows this case.
+   * - Y2
+     - A back-to-back write accepted at the edge where the front end first
+       acts on the synchronized reset had three possible readings.
+     - major
+     - The record is set at that edge like any other, so the write ends with
+       ERROR after the handshake, or OKAY if it was done before the reset.
+     - bench run ``reset_fab_transfer``, which sweeps the reset's fall over
+       the first cycles of a write placed right after another transfer.
+   * - Y3
+     - With the resets overlapping (power-on included) while the master works
+       on another slave, the ERROR set by the ``clk_dsp`` hold met no data
+       phase of ours, and the master's first access to us, accepted in the
+       ERROR's first cycle, saw a one-cycle ERROR.
+     - critical
+     - Bus ready high clears the record, so the hold's setting stands only
+       while the bus waits. An ERROR whose first cycle meets bus ready high
+       is dropped, and the front end takes the bus as when ready. On a bus
+       where our ready is the bus ready the ERROR is still given, and the
+       interface says so.
+     - reasoning only, as for Y1. The four-state simulation and the bench
+       cover the one-slave power-on.
+   * - Y4
+     - An IDLE data phase of ours waits through the reset, against AHB-Lite's
+       zero-wait OKAY, and AHB-Lite expects a slave's ready high during the
+       bus reset.
+     - major
+     - Not changed. Ready stays low from reset to the end of the handshake so
+       that a transfer held on the bus is taken normally, as the interface
+       states (section AHB-Lite). The record counts only NONSEQ and SEQ.
+     - bench run ``reset_fab``.
+   * - Y5
+     - If the registers enter reset in the first cycle of an ERROR, the
+       response falls back to OKAY wait states, and a new two-cycle ERROR
+       follows the handshake.
+     - major
+     - Not changed. The record keeps the transfer, so it still ends with
+       ERROR, but the split ERROR breaks AHB-Lite's two-cycle shape. It needs
+       the first ERROR cycle within one edge of the acknowledged reset.
+     - not covered. No run places an ERROR on that edge.
+   * - Y6
+     - A record read waiting at the ``clk_dsp`` end when the ``clk_fab`` hold
+       arrives could answer after the handshake, one transfer late.
+     - critical
+     - The ``clk_dsp`` host end drops any access it has taken when either
+       hold is up and raises no acknowledge while it lasts. The resets table
+       now says so.
+     - not covered. No run places the ``clk_fab`` hold under a waiting record
+       read.
+   * - Y7
+     - The windows are stated at the ports, while the front end acts after
+       its synchronizer, so a transfer placed in the cycle after the fall
+       could read as placed or as caught.
+     - minor
+     - The interface now states the caught window as seen through the
+       synchronizer and the placed one as an address phase still held when
+       the handshake ends.
+     - bench run ``reset_fab_transfer``.
+   * - Y8
+     - While ``rst_fab_n`` is held, an access to us stalls the bus for as
+       long as the reset lasts.
+     - major
+     - Not changed. The interface states that ready is low through the reset
+       and its handshake.
+     - not covered.
+   * - Y9
+     - In test mode there is no handshake and no ``clk_dsp`` hold, so the
+       record after a test-mode power-up is unknown until bus ready is high.
+     - minor
+     - Not changed. Test mode is for scan, and the tester drives the resets.
+     - not covered. The four-state simulation runs with ``test_mode`` low.
+   * - Y10
+     - A pulse shorter than a cycle may be missed by the port synchronizer.
+     - minor
+     - Not changed. A missed pulse leaves the transfer to end normally, and a
+       caught one runs a full reset, so either outcome is one of the stated
+       ones.
+     - bench run ``reset_fab``.

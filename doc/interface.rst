@@ -301,13 +301,16 @@ Where requests meet
   ERROR, but may already have been written if ``clk_dsp`` performed it just
   before.
 - A transfer whose data phase is under way when the front end sees
-  ``rst_fab_n`` through its synchronizer ends with the two-cycle ERROR once the
-  handshake has ended. A write ended this way may have been performed, with
-  the write data then on the bus. A transfer placed on the bus during the reset
-  or its handshake waits and is then taken normally.
-- When ``rst_fab_n`` and a ``clk_dsp`` reset overlap, power-on included, the
-  front end ends its handshake with the two-cycle ERROR even if no transfer was
-  under way, because it cannot tell.
+  ``rst_fab_n`` through its synchronizer, or whose address phase the bus
+  accepts while the front end is in reset, ends with the two-cycle ERROR once
+  the handshake has ended. A write ended this way may have been performed, with
+  the write data then on the bus. A transfer whose address phase is still held
+  on the bus when the handshake ends is taken normally.
+- When ``rst_fab_n`` and a ``clk_dsp`` reset overlap, power-on included, and
+  ``hready`` stays low from the ``clk_dsp`` hold to the end of the handshake,
+  the front end ends its handshake with the two-cycle ERROR even if no transfer
+  was under way, because it cannot tell. ``hready`` high in between shows that
+  the data phase is another slave's, and then no ERROR is given.
 - A read of UNDERRUN_COUNT while ``clk_smp`` is in reset may return a mixture
   of the old count and zero.
 - If several accesses are pending, the front end takes them one at a time in

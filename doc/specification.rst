@@ -543,8 +543,8 @@ directly, so the tester controls reset.
    * - ``rst_fab_n``
      - the AHB front end returns to idle, and a transfer caught in its data
        phase ends with ERROR once the handshake has ended
-     - ``clk_dsp``: the host request end is held and takes no request until the
-       handshake ends
+     - ``clk_dsp``: the host request end drops any access it has taken and takes
+       no request until the handshake ends
 
 While the AHB front end is in reset, and until its handshake has ended,
 ``hreadyout`` is low, so a transfer placed on the bus in the first cycle after

@@ -91,26 +91,26 @@ module ahb_front_end
   assign accepted = size_ok && (hwrite ? writable : readable) && !dsp_hold;
 
   // data phase record
-  // phase_open is high while a data phase of ours has not ended. It has no reset
-  // and holds while the domain is in reset, so a transfer that our reset caught
-  // is still known when the handshake ends, and is then ended with ERROR. A
-  // clk_dsp hold seen while we are in reset sets it, since a transfer caught by
-  // both resets cannot have been answered; this also gives it a known value after
-  // power-on, when all three resets overlap.
+  // phase_open is high while the bus's data phase is a transfer to us. It follows
+  // the bus at every edge, in reset too, and has no reset, so a transfer that our
+  // reset caught, or that the bus placed on us while we were in reset, is still
+  // known when the handshake ends, and is then ended with ERROR. A clk_dsp hold
+  // seen in reset sets it while the bus waits, since a transfer caught by both
+  // resets cannot have been answered; this also gives it a known value after
+  // power-on, when all three resets overlap. Bus ready high while ours is low
+  // shows that the data phase belongs to another slave.
   logic phase_open;
-  logic phase_open_next;
   logic caught;
 
-  assign phase_open_next = address_phase || (phase_open && !hreadyout);
-  assign caught = phase_open && !hreadyout;
-
   always_ff @(posedge clk) begin
-    if (reset_n) begin
-      phase_open <= phase_open_next;
-    end else if (dsp_hold) begin
+    if (hready) begin
+      phase_open <= address_phase;
+    end else if (!reset_n && dsp_hold) begin
       phase_open <= 1'b1;
     end
   end
+
+  assign caught = phase_open && !hready && !hreadyout;
 
   // transfer sequence
   logic can_raise;
@@ -129,30 +129,35 @@ module ahb_front_end
     case (state)
       // We show wait states from reset until our own handshake has ended, so that
       // a transfer placed on the bus meanwhile is held and then taken normally. A
-      // data phase that our reset caught ends with ERROR once the handshake ends.
-      // An unknown record after power-on takes the else branch in four-state
-      // simulation.
-      STATE_READY: begin
-        ready_next = !crossing_hold;
-        error_next = 1'b0;
-        if (caught) begin
-          ready_next = 1'b0;
-          if (!crossing_hold) begin
-            error_next = 1'b1;
-            state_next = STATE_ERROR;
-          end
-        end else if (address_phase) begin
-          ready_next = 1'b0;
-          if (!accepted) begin
-            error_next = 1'b1;
-            state_next = STATE_ERROR;
-          end else begin
-            load_address = 1'b1;
-            if (!hwrite && can_raise) begin
-              request_next = 1'b1;
-              state_next = STATE_REQUEST;
+      // data phase that the record shows as ours ends with ERROR once the handshake
+      // ends. An ERROR's first cycle that meets bus ready high was not for the
+      // bus's data phase, so we drop it and take the bus as when ready.
+      STATE_READY, STATE_ERROR: begin
+        state_next = STATE_READY;
+        if (state == STATE_ERROR && !hready) begin
+          ready_next = 1'b1;
+        end else begin
+          ready_next = !crossing_hold;
+          error_next = 1'b0;
+          if (caught) begin
+            ready_next = 1'b0;
+            if (!crossing_hold) begin
+              error_next = 1'b1;
+              state_next = STATE_ERROR;
+            end
+          end else if (address_phase) begin
+            ready_next = 1'b0;
+            if (!accepted) begin
+              error_next = 1'b1;
+              state_next = STATE_ERROR;
             end else begin
-              state_next = STATE_WAIT;
+              load_address = 1'b1;
+              if (!hwrite && can_raise) begin
+                request_next = 1'b1;
+                state_next = STATE_REQUEST;
+              end else begin
+                state_next = STATE_WAIT;
+              end
             end
           end
         end
@@ -190,10 +195,6 @@ module ahb_front_end
         end
       end
 
-      STATE_ERROR: begin
-        ready_next = 1'b1;
-        state_next = STATE_READY;
-      end
     endcase
   end
 
