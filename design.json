@@ -89,6 +89,7 @@
       "+test=reset_dsp",
       "+test=reset_fab",
       "+test=reset_ahb",
+      "+test=reset_fab_transfer",
       "+test=test_mode"
     ]
   },

@@ -2715,6 +2715,358 @@ module oakengates_tb;
              okay_writes);
   endtask
 
+  // transfers across rst_fab_n, with the master running on
+  // The master is not reset with the front end, so it keeps a waiting transfer's
+  // write data, and any address phase placed behind it, on the bus until the
+  // slave ends the transfer.
+  typedef struct {
+    bit          used;
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] wdata;
+    string       register;
+    string       name;
+    logic [31:0] rdata;
+    response_t   response;
+    int          waits;
+  } fab_transfer_t;
+
+  localparam int LEAD = 0;
+  localparam int STRUCK = 1;
+  localparam int LATE = 2;
+
+  fab_transfer_t fab_transfers [3];
+  real           fab_fall_delay_ns = 0.0;
+  real           fab_hold_ns = 0.0;
+  bit            fab_fell = 1'b0;
+  bit            fab_released = 1'b0;
+
+  // register contents that the responses imply
+  // A write answered ERROR may or may not have been performed, so its address
+  // holds either word until the next read tells which.
+  logic [31:0] model_word [logic [15:0]];
+  logic [31:0] model_alternative [logic [15:0]];
+
+  function automatic void check_model_read(string what, logic [15:0] address, logic [31:0] data);
+    checks++;
+    if (model_alternative.exists(address)) begin
+      if (data != model_word[address] && data != model_alternative[address]) begin
+        fail($sformatf("%s is 0x%08h, expected 0x%08h or 0x%08h", what, data, model_word[address],
+                       model_alternative[address]));
+      end else begin
+        model_word[address] = data;
+        model_alternative.delete(address);
+      end
+    end else if (data != model_word[address]) begin
+      fail($sformatf("%s is 0x%08h, expected 0x%08h", what, data, model_word[address]));
+    end
+  endfunction
+
+  task automatic write_model(logic [15:0] address, logic [31:0] data);
+    write_register(address, data);
+    model_word[address] = data;
+    model_alternative.delete(address);
+  endtask
+
+  function automatic void set_transfer(int slot, bit write, logic [15:0] address, logic [31:0] wdata,
+                                       string register);
+    fab_transfers[slot].used = 1'b1;
+    fab_transfers[slot].write = write;
+    fab_transfers[slot].address = address;
+    fab_transfers[slot].wdata = wdata;
+    fab_transfers[slot].register = register;
+    if (write)
+      fab_transfers[slot].name = {"write of ", register};
+    else
+      fab_transfers[slot].name = {"read of ", register};
+  endfunction
+
+  // LEAD, when used, runs back to back ahead of STRUCK, and rst_fab_n falls
+  // fall_ns after STRUCK's data phase begins. LATE is placed while the front end
+  // is in reset, or in the first cycle after rst_fab_n rises.
+  task automatic drive_across_fab_reset(real fall_ns, real hold_ns, bit late_after_release);
+    int next;
+    int address_slot;
+    int data_slot;
+    bit taken;
+    bit place;
+    bit error_first;
+    int waits;
+    int cycles;
+    int cycles_since_fall;
+
+    bus_acquire();
+    fab_fell = 1'b0;
+    fab_released = 1'b0;
+    fab_hold_ns = hold_ns;
+    foreach (fab_transfers[i]) begin
+      fab_transfers[i].rdata = 32'h0000_0000;
+      fab_transfers[i].response = RESP_HANG;
+      fab_transfers[i].waits = 0;
+    end
+    next = fab_transfers[LEAD].used ? LEAD : STRUCK;
+    address_slot = -1;
+    data_slot = -1;
+    taken = 1'b0;
+    error_first = 1'b0;
+    waits = 0;
+    cycles = 0;
+    cycles_since_fall = 0;
+
+    @(negedge clk_fab);
+    while (next <= LATE || address_slot >= 0 || data_slot >= 0) begin
+      // data phase of the transfer taken at the last edge
+      if (taken) begin
+        data_slot = address_slot;
+        address_slot = -1;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+        hwdata = fab_transfers[data_slot].write ? fab_transfers[data_slot].wdata : 32'h0000_0000;
+        error_first = 1'b0;
+        waits = 0;
+      end
+
+      // next address phase
+      // We hold LATE back for five cycles after the fall, so that the reset has
+      // passed the front end's synchronizer before the slave can see LATE.
+      if (next == LATE)
+        place = late_after_release ? fab_released : cycles_since_fall >= 5;
+      else
+        place = 1'b1;
+      if (address_slot < 0 && next <= LATE && place) begin
+        hsel = 1'b1;
+        htrans = 2'b10;
+        haddr = fab_transfers[next].address;
+        hwrite = fab_transfers[next].write;
+        hsize = 3'd2;
+        address_slot = next;
+        next++;
+      end
+
+      // outputs of the last edge
+      taken = hreadyout && address_slot >= 0;
+      if (data_slot >= 0) begin
+        if (hreadyout) begin
+          fab_transfers[data_slot].rdata = hrdata;
+          fab_transfers[data_slot].response = hresp ? RESP_ERROR : RESP_OKAY;
+          fab_transfers[data_slot].waits = waits;
+          checks++;
+          if (hresp && !error_first)
+            fail($sformatf("%s ends ERROR without its first cycle", fab_transfers[data_slot].name));
+          if (!hresp && error_first)
+            fail($sformatf("%s ends OKAY after a first ERROR cycle", fab_transfers[data_slot].name));
+          data_slot = -1;
+        end else begin
+          if (error_first)
+            fail($sformatf("%s has hreadyout low in the second cycle of its ERROR response",
+                           fab_transfers[data_slot].name));
+          error_first = hresp;
+          waits++;
+        end
+      end
+
+      // reset timed from the edge that takes STRUCK
+      if (taken && address_slot == STRUCK) begin
+        fab_fall_delay_ns = FAB_PERIOD_NS / 2.0 + fall_ns;
+        fork
+          begin
+            #(fab_fall_delay_ns);
+            rst_fab_n = 1'b0;
+            fab_fell = 1'b1;
+            #(fab_hold_ns);
+            rst_fab_n = 1'b1;
+            fab_released = 1'b1;
+          end
+        join_none
+      end
+
+      @(negedge clk_fab);
+      if (fab_fell)
+        cycles_since_fall++;
+      cycles++;
+      if (cycles > transfer_limit) begin
+        fail($sformatf("%s across rst_fab_n hangs", fab_transfers[STRUCK].name));
+        break;
+      end
+    end
+
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = 32'h0000_0000;
+    bus_busy = 1'b0;
+  endtask
+
+  // rst_fab_n early in the data phase of a read or a pipelined write
+  task automatic run_reset_fab_transfer();
+    real offsets [3] = '{2.0, 12.0, 17.0};
+    logic [31:0] data;
+    int index;
+    int hold_cycles;
+    string where;
+    string placed;
+    int reads_okay;
+    int reads_error;
+    int writes_okay;
+    int writes_error;
+    int longest_wait;
+
+    power_on();
+
+    // known contents
+    model_word[ID] = id_value;
+    write_model(delay_address(1), 32'd128);
+    write_model(gain_address(0), 32'h0000_A5C3);
+    write_model(gain_address(1), 32'h0000_0000);
+    write_model(gain_address(2), 32'h0000_0103);
+    write_model(delay_address(3), 32'h0000_0345);
+    for (int a = 60; a < 64; a++)
+      write_model(table_address(a), 32'h3C3C_0000 + 32'(a * 257));
+    write_model(table_address(70), 32'h1111_0000);
+
+    index = 0;
+    reads_okay = 0;
+    reads_error = 0;
+    writes_okay = 0;
+    writes_error = 0;
+    longest_wait = 0;
+    for (int kind = 0; kind < 7; kind++) begin
+      for (int cycle = 0; cycle < 4; cycle++) begin
+        for (int step = 0; step < 3; step++) begin
+          foreach (fab_transfers[i])
+            fab_transfers[i].used = 1'b0;
+          case (kind)
+            0: begin
+              write_model(gain_address(2), 32'h0000_0103);
+              set_transfer(LEAD, 1'b1, delay_address(3), 32'h0200 + 32'(index), "DELAY(3)");
+              set_transfer(STRUCK, 1'b1, gain_address(2), 32'h0300 + 32'(index), "GAIN(2)");
+              set_transfer(LATE, 1'b0, gain_address(2), 32'h0, "GAIN(2)");
+            end
+            1: begin
+              write_model(gain_address(2), 32'h0000_0103);
+              set_transfer(LEAD, 1'b0, ID, 32'h0, "ID");
+              set_transfer(STRUCK, 1'b1, gain_address(2), 32'h0300 + 32'(index), "GAIN(2)");
+              set_transfer(LATE, 1'b0, gain_address(2), 32'h0, "GAIN(2)");
+            end
+            2: begin
+              set_transfer(STRUCK, 1'b0, ID, 32'h0, "ID");
+              set_transfer(LATE, 1'b1, delay_address(1), 32'h0500 + 32'(index), "DELAY(1)");
+            end
+            3: begin
+              set_transfer(STRUCK, 1'b0, table_address(60 + cycle), 32'h0, $sformatf("TABLE(%0d)", 60 + cycle));
+              set_transfer(LATE, 1'b0, ID, 32'h0, "ID");
+            end
+            4: begin
+              set_transfer(LEAD, 1'b0, ID, 32'h0, "ID");
+              set_transfer(STRUCK, 1'b0, gain_address(0), 32'h0, "GAIN(0)");
+              set_transfer(LATE, 1'b1, delay_address(1), 32'h0500 + 32'(index), "DELAY(1)");
+            end
+            5: begin
+              set_transfer(LEAD, 1'b1, gain_address(1), 32'h0700 + 32'(index), "GAIN(1)");
+              set_transfer(STRUCK, 1'b0, delay_address(3), 32'h0, "DELAY(3)");
+              set_transfer(LATE, 1'b0, table_address(60), 32'h0, "TABLE(60)");
+            end
+            default: begin
+              write_model(table_address(70), 32'h1111_0000 + 32'(index));
+              set_transfer(STRUCK, 1'b1, table_address(70), 32'h2222_0000 + 32'(index), "TABLE(70)");
+              set_transfer(LATE, 1'b0, table_address(70), 32'h0, "TABLE(70)");
+            end
+          endcase
+
+          // Holds run from 40 to 90 cycles, and the release moves across the clk_fab period.
+          hold_cycles = 40 + (13 * index) % 51;
+          where = $sformatf("rst_fab_n %0.0f ns into cycle %0d of its data phase, low %0d cycles", offsets[step],
+                            cycle, hold_cycles);
+          if (index % 2 == 1)
+            placed = "placed in the first cycle after rst_fab_n";
+          else
+            placed = "placed while rst_fab_n was low";
+          drive_across_fab_reset(FAB_PERIOD_NS * real'(cycle) + offsets[step],
+                                 FAB_PERIOD_NS * real'(hold_cycles) + 6.5 * real'(index % 4), index % 2 == 1);
+          wait (fab_released);
+
+          // the transfer ahead, which ends before the fall
+          if (fab_transfers[LEAD].used) begin
+            checks++;
+            if (fab_transfers[LEAD].response != RESP_OKAY)
+              fail($sformatf("%s ahead of the %s answered %s", fab_transfers[LEAD].name,
+                             fab_transfers[STRUCK].name, fab_transfers[LEAD].response.name()));
+            else if (fab_transfers[LEAD].write)
+              model_word[fab_transfers[LEAD].address] = fab_transfers[LEAD].wdata;
+            else
+              check_model_read($sformatf("%s ahead of the %s", fab_transfers[LEAD].name, fab_transfers[STRUCK].name),
+                               fab_transfers[LEAD].address, fab_transfers[LEAD].rdata);
+          end
+
+          // An OKAY read carries the word and an OKAY write has been performed.
+          checks++;
+          if (fab_transfers[STRUCK].waits > longest_wait)
+            longest_wait = fab_transfers[STRUCK].waits;
+          case (fab_transfers[STRUCK].response)
+            RESP_OKAY: begin
+              if (fab_transfers[STRUCK].write) begin
+                writes_okay++;
+                model_word[fab_transfers[STRUCK].address] = fab_transfers[STRUCK].wdata;
+              end else begin
+                reads_okay++;
+                check_model_read($sformatf("%s answered OKAY after %0d waits with %s",
+                                           fab_transfers[STRUCK].name, fab_transfers[STRUCK].waits, where),
+                                 fab_transfers[STRUCK].address, fab_transfers[STRUCK].rdata);
+              end
+            end
+            RESP_ERROR: begin
+              if (fab_transfers[STRUCK].write) begin
+                writes_error++;
+                model_alternative[fab_transfers[STRUCK].address] = fab_transfers[STRUCK].wdata;
+              end else begin
+                reads_error++;
+              end
+            end
+            default:
+              fail($sformatf("%s did not end with %s", fab_transfers[STRUCK].name, where));
+          endcase
+
+          // the transfer placed in reset or just after it
+          checks++;
+          if (fab_transfers[LATE].response != RESP_OKAY)
+            fail($sformatf("%s %s answered %s, after a %s with %s", fab_transfers[LATE].name, placed,
+                           fab_transfers[LATE].response.name(), fab_transfers[STRUCK].name, where));
+          else if (fab_transfers[LATE].write) begin
+            model_word[fab_transfers[LATE].address] = fab_transfers[LATE].wdata;
+            model_alternative.delete(fab_transfers[LATE].address);
+          end else begin
+            check_model_read($sformatf("%s %s, after a %s answered %s with %s", fab_transfers[LATE].name, placed,
+                                       fab_transfers[STRUCK].name, fab_transfers[STRUCK].response.name(), where),
+                             fab_transfers[LATE].address, fab_transfers[LATE].rdata);
+          end
+
+          // read back what was written or struck
+          foreach (fab_transfers[i]) begin
+            if (fab_transfers[i].used && (fab_transfers[i].write || i == STRUCK)) begin
+              read_register(fab_transfers[i].address, data);
+              check_model_read($sformatf("%s after a %s answered %s with %s", fab_transfers[i].register,
+                                         fab_transfers[STRUCK].name, fab_transfers[STRUCK].response.name(), where),
+                               fab_transfers[i].address, data);
+            end
+          end
+
+          // A write must not land once its answer has been given.
+          if (fab_transfers[STRUCK].write) begin
+            wait_ns(300.0);
+            read_register(fab_transfers[STRUCK].address, data);
+            check_model_read($sformatf("%s some time after a %s answered %s with %s", fab_transfers[STRUCK].register,
+                                       fab_transfers[STRUCK].name, fab_transfers[STRUCK].response.name(), where),
+                             fab_transfers[STRUCK].address, data);
+          end
+          index++;
+        end
+      end
+    end
+    $display("%t  rst_fab_n in cycles 0 to 3 of %0d data phases: reads %0d OKAY and %0d ERROR, writes %0d OKAY and %0d ERROR, up to %0d waits",
+             $realtime, index, reads_okay, reads_error, writes_okay, writes_error, longest_wait);
+  endtask
+
   // test mode
   realtime dac_change_time [$];
   realtime scan_edge_time [$];
@@ -3159,6 +3511,7 @@ module oakengates_tb;
       "reset_dsp": watchdog_us = 700.0;
       "reset_fab": watchdog_us = 300.0;
       "reset_ahb": watchdog_us = 300.0;
+      "reset_fab_transfer": watchdog_us = 400.0;
       "test_mode": watchdog_us = 300.0;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -3264,6 +3617,14 @@ module oakengates_tb;
     wait (run_selected);
     if (test_name == "reset_ahb") begin
       run_reset_ahb();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "reset_fab_transfer") begin
+      run_reset_fab_transfer();
       end_run();
     end
   end
