@@ -1004,8 +1004,10 @@ which follows the bus ready at every edge, in reset too. Its findings:
      - major
      - The record is set at that edge like any other, so the write ends with
        ERROR after the handshake, or OKAY if it was done before the reset.
-     - bench run ``reset_fab_transfer``, which sweeps the reset's fall over
-       the first cycles of a write placed right after another transfer.
+     - partly, by bench run ``reset_fab_transfer``, which sweeps the fall
+       over cycles 0 to 3 of a write's data phase, also right after another
+       transfer. A fall in the transfer ahead, which would put that edge on
+       the write's address phase, is not run.
    * - Y3
      - With the resets overlapping (power-on included) while the master works
        on another slave, the ERROR set by the ``clk_dsp`` hold met no data
@@ -1054,7 +1056,9 @@ which follows the bus ready at every edge, in reset too. Its findings:
      - The interface now states the caught window as seen through the
        synchronizer and the placed one as an address phase still held when
        the handshake ends.
-     - bench run ``reset_fab_transfer``.
+     - partly, by bench run ``reset_fab_transfer``, which places a transfer
+       five cycles after the fall and in the first cycle after the release. A
+       transfer placed in the cycle after the fall is not run.
    * - Y8
      - While ``rst_fab_n`` is held, an access to us stalls the bus for as
        long as the reset lasts.
