@@ -44,8 +44,10 @@ export TMPDIR := /tmp
 # ran a stage for each mode (func, shift, capture) and a last setup stage, each with its own route.
 # The second stage repairs on the first one's extracted wires: build B8 ran one (E22), which had
 # read +0.067 ns of setup and +0.05 ns of hold on its estimates and left -0.032 and -0.028 ns,
-# and 10 slew and 2 capacitance pins, on sign-off's extraction (run F11).
-ECO_ROUNDS ?= 2
+# and 10 slew and 2 capacitance pins, on sign-off's extraction (run F11). Build B9's two stages
+# met setup and hold but left one table address pin at 1.611 ns of slew against 1.5 ns (run
+# F14); a third stage repairs it on the second one's wires.
+ECO_ROUNDS ?= 3
 ECO_LAST := eco_$(ECO_ROUNDS)
 export ECO_LAST
 
