@@ -200,11 +200,14 @@ proc buffer_route {net worst_pin first_stub} {
   }
   set length [expr {[dict get $distance $target] / 1000.0}]
   set parts [expr {int(ceil($length / $route_part_um))}]
-  # A net over its limit is cut at least once. In build B9 net10669 ran 1,183 um from a buf_4
-  # into table 0's addr1[2], with 22 antenna diodes beside the pin, and two stages left it at
-  # 1.611 ns of slew against 1.5 ns (run F14), because it fell just short of one part.
+  # A net over its limit that runs less than one part gets a buffer at the stub, which then
+  # drives the route as it was. In build B9 net10669 ran 1,183 um from a buf_4 into table 0's
+  # addr1[2], with 22 antenna diodes beside the pin, and two stages left it whole at 1.611 ns
+  # of slew against 1.5 ns (run F14). A cut halfway (E27) gave the pin's half a new met4 route
+  # over its antenna ratio, and the stage's antenna repair then stopped with a segmentation
+  # fault in its diode placement.
   if {$parts < 2 && $length > 2 * $route_stub_um} {
-    set parts 2
+    set first_stub 1
   }
   set cuts {}
   if {$first_stub && $length > 2 * $route_stub_um} {
