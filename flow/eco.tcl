@@ -601,8 +601,13 @@ for {set round 1} {$round <= 4} {incr round} {
   # the stage with a segmentation fault in its diode placement (setDiodeLoc), on nets that had
   # lost their diodes and wires and that it judged from their new route guides.
   set with_diodes [lmap name $names {expr {[net_has_diodes $name] ? $name : [continue]}}]
+  # The repair runs only if some net has no diodes, since it adds none to a net that has them
+  # (GRT-0243). In E27 it stopped with the same fault in setDiodeLoc on the only net over a
+  # ratio, a new net that long routes had given a buffer and the old net's 22 diodes.
   # The router routes one iteration from detailed routing (GRT-0121).
-  repair_antennas -iterations 1 -allow_congestion
+  if {[llength $with_diodes] < [llength $names]} {
+    repair_antennas -iterations 1 -allow_congestion
+  }
   set buffered [buffer_antenna_gates $with_diodes]
   puts "$stage antenna round $round: gates buffered, nets routed again: $buffered"
   foreach name $buffered {
