@@ -2,7 +2,7 @@ Oakengates-RTE integration notes
 ================================
 
 Oakengates-RTE is hardened as one flat block, ``oakengates``, in sky130hd, with
-nine SRAM macros and about 63,000 placed cells in an outline of 3225 by
+nine SRAM macros and about 61,000 placed cells in an outline of 3225 by
 2015.625 um and a 300 by 300 um keep-out at the northeast corner, where the
 chip's PLL stands.
 It has three modes (func, shift and capture), three functional clocks that are
@@ -165,7 +165,7 @@ held every one of them at the ideal supply when it measured the block's own
 drop. A top that feeds fewer ends leaves more of the drop inside the block than
 was measured.
 
-The limit is 3% a rail over both levels, since the drops add. In F13 the block
+The limit is 3% a rail over both levels, since the drops add. In F15 the block
 took the figures below at 1.80 V, with the workload's power of 123.8 mW and the
 specification's 5 mW for each record macro and 4 mW for each table macro. The
 rest of the 3% is left for the chip's grid up to the strap ends.
@@ -182,7 +182,7 @@ rest of the 3% is left for the chip's grid up to the strap ends.
      - ``u_record_store.u_record_b1_2.u_macro`` at (1947.87, 1683.33)
      - 2.59% (46.6 mV)
    * - ``VSS``
-     - 0.39% (6.96 mV)
+     - 0.39% (6.95 mV)
      - the same macro
      - 2.61% (47.0 mV)
 
@@ -215,9 +215,9 @@ Clocks
 
 The table gives the clock insertion delay from each clock's pin to its
 earliest and latest register or macro clock pin, from our clock report on run
-F13's final database with sign-off's extraction (``make clock-report``, with
-``CORNERS="slow typical fast"`` for the tt column). F13 is a sign-off run of
-build B8 after its third ECO stage, E24 (run record eco-stage-two).
+F15's final database with sign-off's extraction (``make clock-report``, with
+``CORNERS=typical`` for the tt column). F15 is the sign-off run of build B9
+after its third ECO stage (run record build-b9).
 
 .. list-table::
    :header-rows: 1
@@ -229,48 +229,49 @@ build B8 after its third ECO stage, E24 (run record eco-stage-two).
      - ff (ns)
    * - ``clk_dsp``
      - func
-     - 4.795 to 5.066
-     - 2.652 to 2.815
-     - 1.751 to 1.863
+     - 4.913 to 5.189
+     - 2.726 to 2.909
+     - 1.804 to 1.939
    * - ``clk_dsp``
      - capture
-     - 5.398 to 5.669
-     - 2.957 to 3.120
-     - 1.941 to 2.053
+     - 5.589 to 5.864
+     - 3.063 to 3.246
+     - 2.015 to 2.151
    * - ``clk_smp``
      - func
-     - 4.640 to 4.829
-     - 2.580 to 2.706
-     - 1.702 to 1.789
+     - 5.523 to 5.732
+     - 3.061 to 3.203
+     - 2.003 to 2.122
    * - ``clk_smp``
      - capture
-     - 5.207 to 5.396
-     - 2.869 to 2.995
-     - 1.884 to 1.970
+     - 6.090 to 6.299
+     - 3.349 to 3.492
+     - 2.184 to 2.304
    * - ``clk_fab``
      - func
-     - 2.898 to 3.088
-     - 1.598 to 1.681
-     - 1.050 to 1.103
+     - 2.869 to 3.063
+     - 1.589 to 1.677
+     - 1.056 to 1.101
    * - ``scan_clk``
      - shift, every register
-     - 7.579 to 7.850
-     - 4.189 to 4.392
-     - 2.753 to 2.908
+     - 7.955 to 8.286
+     - 4.403 to 4.639
+     - 2.901 to 3.077
    * - ``scan_clk``
      - capture, ``clk_fab`` domain
-     - 7.650 to 7.839
-     - 4.308 to 4.392
-     - 2.856 to 2.908
+     - 8.061 to 8.255
+     - 4.550 to 4.639
+     - 3.032 to 3.077
 
 The specification asks at most 3.5 ns of insertion on the PLL clocks, which
 is met at tt and ff and missed at ss (see Open items). Capture adds about
 0.6 ns at ss because the clock then passes the controller's gate and scan mux.
 The controllers' own flops hang on the PLL wire ahead of the mode mux and are
-reached in 0.272 ns at ss, 0.154 ns at tt and 0.105 ns at ff, in every mode,
+reached in 0.271 ns at ss, 0.153 ns at tt and 0.105 ns at ff, in every mode,
 including shift, where the PLLs keep running. Skew is within 0.6 ns in every
-domain at all three corners (at ss 0.271 ns on ``clk_dsp``, 0.189 ns on
-``clk_smp`` and ``clk_fab``, and 0.271 ns over every register in shift).
+domain at all three corners (at ss 0.275 ns on ``clk_dsp``, 0.209 ns on
+``clk_smp``, 0.194 ns on ``clk_fab`` and 0.331 ns over every register in
+shift).
 The timing models carry their own clock tree figures for each clock
 (``max_clock_tree_path`` and ``min_clock_tree_path``), which the top's tree can
 be balanced against.
@@ -536,28 +537,22 @@ clipped pulse at either mode change.
 Open items
 ----------
 
-The block is not signed off. The latest sign-off run, F13 (build B8 after
-its third ECO stage), has every miss below listed as pending, and our clock
-report fails on insertion. DRC, LVS, routing, antennas, hold, IR drop, power
-and equivalence pass there.
+Sign-off run F15 (build B9 after its third ECO stage) ends SIGNOFF PASS, with
+setup (+0.088 ns at ss), hold (+0.047 ns in shift at ff), slew, capacitance,
+antennas, DRC, LVS, routing, IR drop, power and equivalence met. The block is
+still not signed off, because our clock report misses the specification's
+insertion delay at ss.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in F13
+     - Figure in F15
      - Note
-   * - Setup at ss in func and capture
-     - -0.045 ns, 1 endpoint
-     - inside the estimator's divider, no port path
    * - Clock insertion at ss
-     - 5.066 ns (``clk_dsp``) and 4.829 ns (``clk_smp``) in func, 5.669 and
-       5.396 ns in capture, against 3.5 ns
+     - 5.189 ns (``clk_dsp``) and 5.732 ns (``clk_smp``) in func, 5.864 and
+       6.299 ns in capture, against 3.5 ns
      - met at tt and ff
-   * - Slew at ss
-     - ``u_record_store.u_record_b0_1.u_macro/addr0[1]`` at 1.518 ns against
-       1.5 ns, in every mode
-     - one record macro address pin
 
-The insertion delays and the IR drop above are F13's. The port budgets and pin
+The insertion delays and the IR drop above are F15's. The port budgets and pin
 timing still come from run F8 on build B4 and are not renewed yet.

@@ -1101,3 +1101,91 @@ figure.
      - 564,813 (sign-off cell area)
      - views 574 s, sign-off 2,991 s with own checks beside it (12 threads)
      - eco-stage-two
+   * - G14
+     - ``df47d82`` (the data phase record), build B9: one ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` from an empty build folder
+     - global route with the clock balance; 228 diodes, 15 antenna nets left
+     - -1.47
+     - -16.61
+     - +0.01
+     - 0
+     - -
+     - -
+     - 750 s (12 threads)
+     - build-b9
+   * - D10
+     - as G14
+     - detailed route, no antenna rounds; 106 antenna nets left to the ECO stages
+     - -1.92 (own extraction, read by E25)
+     - -
+     - -0.40 (own extraction)
+     - -
+     - 0 router violations
+     - -
+     - 1,620 s (12 threads)
+     - build-b9
+   * - E25
+     - as G14
+     - first ECO stage: 9 pads removed and 956 added, 15 long routes buffered, 1,112 cells added, 49 resized, 11,300 nets routed again; antenna rounds 128, 13, 1, 0
+     - -0.14 (own extraction, read by E26)
+     - -
+     - -0.01 (own extraction)
+     - -
+     - 0 router violations, 0 antenna nets
+     - -
+     - 2,089 s (12 threads)
+     - build-b9
+   * - E26
+     - as G14
+     - second ECO stage: 20 cells added, 8 resized, 493 nets routed again; one antenna round (1 net)
+     - +0.096 (sign-off, F14)
+     - -
+     - +0.046 (sign-off, F14)
+     - -
+     - 0 router violations, 0 antenna nets
+     - -
+     - 882 s (12 threads)
+     - build-b9
+   * - F14
+     - as G14
+     - sign-off of E26: SIGNOFF FAIL on F13's setup row, which matched nothing; open on 1 slew pin (table 0 ``addr1[2]``, 1.611 ns at ss); clock report: every skew met (clk_dsp 0.277 ns), insertion 5.19 to 6.31 ns at ss
+     - +0.096
+     - 0
+     - +0.046
+     - -
+     - clean; LVS clean; no antenna net
+     - 558,342 (sign-off cell area)
+     - views 337 s, sign-off 2,387 s with own checks beside it; 2 h 35 min from the empty folder to the verdict
+     - build-b9
+   * - E27
+     - E26, long routes of ``b2e18ce`` (first try) and ``3f3cfa1`` (second try)
+     - third ECO stage, trial: one buf_8 on net10669, halfway (first try) or at the stub (second try); both times the new net to table 0's ``addr1[2]`` broke its met4 antenna ratio and the antenna repair stopped with a segmentation fault (setDiodeLoc)
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations; 1 and 2 antenna nets
+     - -
+     - about 9 min each
+     - build-b9
+   * - E28
+     - E26, ECO scripts of ``4e8a043``: ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` (three ECO stages) in B9's clone
+     - third ECO stage: a buf_8 at the stub of net10669, 4 cells added, 2 resized, 165 nets routed again; one antenna round (the new net to table 0's ``addr1[2]``, given a buf_8 at the pin)
+     - +0.088 (sign-off, F15)
+     - -
+     - +0.047 (sign-off, F15)
+     - -
+     - 0 router violations, 0 antenna nets
+     - -
+     - 833 s (12 threads)
+     - build-b9
+   * - F15
+     - as E28
+     - sign-off of E28: SIGNOFF PASS (30 passed); our clock report fails on insertion only: every skew met (clk_dsp 0.275 ns), insertion 5.19 to 6.30 ns at ss
+     - +0.088
+     - 0
+     - +0.047
+     - -
+     - clean; LVS clean; no antenna net; worst slew 1.413 ns
+     - 558,357 (sign-off cell area)
+     - views 387 s, sign-off 2,071 s with own checks beside it (12 threads)
+     - build-b9

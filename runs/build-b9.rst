@@ -103,3 +103,94 @@ guides, no cut``), and ``repair_design``, which times repaired nets on
 estimates, inserts nothing on extracted wires. E25 had read the pin at
 1.517 ns before its repair. Fix: a net over its limit is now cut at least
 once, and ``make signoff`` runs three ECO stages.
+
+E27 and E28: the third ECO stage
+--------------------------------
+
+E27 was ``make signoff`` with three ECO stages in B9's clone, on E26, with the
+flow of ``b2e18ce``: a net over its limit was cut at least once. Long routes
+put one buf_8 halfway along net10669. The new net from it to the pin, with
+the old net's 22 diodes, then broke its met4 antenna ratio (side area 12,530
+against 7,138), and the antenna round's ``repair_antennas`` stopped the stage
+(``Signal 11 received`` in ``grt::RepairAntennas::setDiodeLoc``). A second try
+with the buffer at the stub (``3f3cfa1``) rerouted the new net and stopped the
+same way (10,083 against 7,138). E23 had met the same fault with the repair
+after the gate buffers.
+
+The repair adds no diode to a net that has them (GRT-0243), and the nets with
+diodes already go to the gate buffers, so the round now runs the repair only
+when some net over a ratio has no diodes (``4e8a043``). E28, the third try,
+ran through: a buf_8 at the stub of net10669, 4 cells added and 2 resized,
+165 nets routed again (230 s), and one antenna round in which the new net got
+a buf_8 beside the macro pin and kept two of its diodes; none over a ratio
+after it. 833 s.
+
+F15: sign-off
+-------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` at ``4e8a043``, with B9's
+stages up to E26 kept (they ran the flow of ``df47d82``, whose ECO stages
+differ only in the long-route cut and the antenna round above). Views 387 s,
+sign-off 2,071 s. The verdict::
+
+   PASS  electrical   28 of 28 items passed
+         slew/func/ss_100C_1v60: 0 pins over; worst
+         u_record_store.u_record_b0_2.u_macro/addr1[2] 1.413 ns (at most 1.5)
+   PASS  slack        66 of 66 items passed
+         setup/func/ss_100C_1v60: 0.088001 ns, request_address[4] to response_data[19]
+         hold/shift/ff_n40C_1v95: 0.046912 ns
+   PASS  bench        18 of 18 items passed (12 runs, reset_fab_transfer among them)
+   PASS  mutants      2 of 2 items passed (100%, control 90%)
+   SIGNOFF PASS oakengates: 30 passed; not applicable: frozen, levels, faults, record
+
+``make signoff`` itself exits 1, because our clock report fails on insertion
+at ss (5.189 ns for ``clk_dsp`` and 5.732 ns for ``clk_smp`` in func, 5.864
+and 6.299 ns in capture, against 3.5 ns), which stands in ``signoff/pending``.
+Every other own check passed: floorplan and scan, supplies, modes, scan shift
+through all 16 chains, four-state, clock controller, record reads, reset
+order, same-cycle events and the self-tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F13 (B8)
+     - F14 (B9, two stages)
+     - F15 (B9, three stages)
+   * - Setup at ss
+     - -0.045 ns
+     - +0.096 ns
+     - +0.088 ns
+   * - Hold
+     - +0.043 ns
+     - +0.046 ns
+     - +0.047 ns
+   * - Slew pins over the limit at ss
+     - 1
+     - 1 (1.611 ns)
+     - 0 (worst 1.413 ns)
+   * - Insertion at ss, func (clk_dsp, clk_smp)
+     - 5.066, 4.829 ns
+     - 5.190, 5.739 ns
+     - 5.189, 5.732 ns
+   * - Skew at ss, clk_dsp
+     - 0.271 ns
+     - 0.277 ns
+     - 0.275 ns
+   * - Cell area (sign-off)
+     - 564,813 um2
+     - 558,342 um2
+     - 558,357 um2
+   * - Placed cells
+     - 63,241
+     - 60,829
+     - 60,814
+
+The picture of F15's routed GDS is ``runs/routed-f15.png``.
+
+Not run or not checked: a clean ``make signoff`` at ``4e8a043`` from an empty
+folder, which would run E25 and E26 with the new long-route and antenna
+rules (E25 read net10669 at 1.517 ns, so it would already get its stub
+buffer there). Why ``clk_smp``'s latest register at ss moved from a DAC
+register (F13) to the reset controller's request synchronizer, 0.9 ns later,
+was not traced.
