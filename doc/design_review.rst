@@ -975,8 +975,10 @@ The resets section and the interface changed so that a transfer caught by
 the bus's data phase that has no reset. The changed text was reviewed with
 only the requirements and the plan, by working concrete cases through it. The
 first record followed the front end's own ready and was set by a ``clk_dsp``
-hold seen in reset. Rows Y1 and Y3 led to the record that the plan now has,
-which follows the bus ready at every edge, in reset too. Its findings:
+hold seen in reset. Rows Y1 and Y3 led to a record that followed the bus ready
+at every edge, in reset too. That record has since been replaced by the
+response registers of the next section, which mend rows Y3 and Y5. Its
+findings:
 
 .. list-table::
    :header-rows: 1
@@ -1079,3 +1081,105 @@ which follows the bus ready at every edge, in reset too. Its findings:
        caught one runs a full reset, so either outcome is one of the stated
        ones.
      - bench run ``reset_fab``.
+
+Review of the front end's response under reset
+-----------------------------------------------
+
+The record of the bus data phase had no reset and was set by a ``clk_dsp`` hold
+seen in reset, so after power-on, and after any overlap of ``rst_fab_n`` with a
+``clk_dsp`` reset, the front end gave the two-cycle ERROR to a data phase with
+no transfer. Its registers also took the reset in the middle of an ERROR (row
+Y5). The plan now keeps ``hreadyout``, ``hresp`` and two flags (an ERROR's first
+cycle and an unanswered data phase of ours) without reset, with the reset at
+their data inputs. The resets section and the interface were reviewed with only
+the requirements and the changed text, by working concrete cases through it.
+The reviewed text answered every caught transfer at once, in reset. Bench run
+``reset_fab_transfer`` then showed that a transfer held on the bus behind the
+caught one was accepted in the ERROR's second cycle and also got ERROR, where it
+had been taken normally before, so with ``rst_fab_n`` alone the caught transfer
+again ends with ERROR after the handshake, and only with the ``clk_dsp`` hold up
+is it answered at once. The findings, with their state for the text as it now
+stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - After a caught write's ERROR, the master places IDLE, and that IDLE's
+       data phase sees ``hreadyout`` low for about 20 cycles, against
+       AHB-Lite's zero-wait OKAY.
+     - major
+     - Not changed, as for row Y4. Ready stays low through the reset and its
+       handshake so that a transfer held on the bus is then taken normally.
+     - bench run ``reset_fab``.
+   * - Z2
+     - The text gives no bound in cycles from ``rst_fab_n`` falling at the
+       port to the registers entering reset, nor from its rise to the end of
+       the handshake. The review counted 6 to 8 ``clk_fab`` cycles for each.
+     - major
+     - Not changed. Ready falls in the first cycle of the handshake, before
+       the registers enter reset, so the outcome of a transfer placed in that
+       window follows from the state it reaches, but a testbench cannot place
+       it by the port alone.
+     - partly, by bench run ``reset_fab_transfer``, which sweeps the fall
+       over the cycles of a data phase.
+   * - Z3
+     - A transfer placed in the first cycle after ``rst_fab_n`` rises, in the
+       second cycle of an ERROR given in reset, was given both a wait (the
+       specification) and an ERROR at once (the interface).
+     - major
+     - With ``rst_fab_n`` alone no ERROR is given in reset except the second
+       cycle of one already under way, and the text now states one outcome: a
+       transfer the bus accepts while the front end is in reset ends with
+       ERROR after the handshake.
+     - bench runs ``reset_fab_transfer`` and ``reset_fab``.
+   * - Z4
+     - A transfer accepted in an ERROR's second cycle that falls after the
+       registers leave reset but before the handshake ends had no stated
+       outcome.
+     - minor
+     - It is an access placed during the handshake, which waits and is taken
+       normally (or gets ERROR while the ``clk_dsp`` hold is up), as the
+       AHB-Lite section states.
+     - not covered. No run places an ERROR on that edge.
+   * - Z5
+     - At the first edge in reset, an ERROR's first cycle is also a data phase
+       under way, which could read as owed a fresh two-cycle ERROR, and a read
+       that ended OKAY at that edge could read as still being served.
+     - minor
+     - The design takes the ERROR's second cycle first, and the served mark
+       falls with the OKAY. The text states that an ERROR under way keeps its
+       second cycle.
+     - the stream-of-errors checks in bench run ``reset_fab_transfer``.
+   * - Z6
+     - At power-on the response registers are undefined for several cycles,
+       and a flag that powers up set gives an ERROR in an IDLE data phase
+       while the resets are held.
+     - minor
+     - The specification bounds it to the third ``clk_fab`` cycle in which
+       both holds are seen with the bus idle, and the integration notes ask
+       for an idle bus while the resets are held at power-on.
+     - the four-state simulation (``make check-fourstate``), with every
+       register unknown at the start.
+   * - Z7
+     - A pulse on ``rst_fab_n`` shorter than a cycle may not be sampled, so
+       "however short its port pulse" holds only for a pulse the synchronizer
+       sees.
+     - minor
+     - Not changed, as for row Y10. The supported minimum is 16 cycles of the
+       slowest clock.
+     - bench run ``reset_fab``.
+   * - Z8
+     - A table write waiting when ``rst_dsp_n`` begins ends with ERROR, which
+       the AHB-Lite list says has no side effect, while a bullet under Where
+       requests meet says it may already have been written.
+     - minor
+     - Not changed here. The AHB-Lite list should name this exception.
+     - not covered.
+

@@ -459,13 +459,18 @@ included, always complete. The specification gives the details
        clears the FIFO read side and ``read_count`` and waits for a new gate
        rise. The AHB front end answers every transfer with ERROR.
    * - ``rst_fab_n``
-     - the AHB front end returns to idle, and a transfer caught in its data
-       phase ends with ERROR once the handshake has ended
+     - the AHB front end returns to idle. A transfer caught in its data phase,
+       or accepted by the bus while the front end is in reset, ends with ERROR
+       once the handshake has ended
      - ``clk_dsp`` takes no host request until the handshake ends
 
 At the ports, ``hreadyout`` is low while the AHB front end is in reset or in
-its handshake, so a transfer placed in the first cycle after ``rst_fab_n``
-rises waits and is then taken. After ``rst_smp_n`` falls the DAC can present up
+its handshake, except in an ERROR's second cycle. Where the block's
+``hreadyout`` is the bus's ``hready``, a transfer placed in the first cycle
+after ``rst_fab_n`` rises therefore waits and is then taken. At power-on the
+bus must be idle while the resets are held, because the front end's response
+registers have no reset and settle only in the third ``clk_fab`` cycle in which
+both its own reset and the ``clk_dsp`` hold are seen. After ``rst_smp_n`` falls the DAC can present up
 to three more words before ``dac_valid`` falls, and after a release of either
 PLL-domain reset ``dac_valid`` stays low until the first word arrives
 (Oakengates-RTE interface, section ADC and DAC timing). In test mode the

@@ -142,8 +142,10 @@ any of these, without side effect:
 
 IDLE and BUSY transfers get a zero-wait OKAY. ``hreadyout`` is high when no
 transfer is pending. While the front end is in reset or its reset handshake runs,
-``hreadyout`` is low, so a transfer placed on the bus then waits and is taken
-once the handshake has ended.
+``hreadyout`` is low except in the second cycle of an ERROR. Where the block's
+``hreadyout`` is the bus's ``hready``, a transfer placed on the bus then waits
+and is taken once the handshake has ended. One that the bus accepts while the
+front end is in reset ends with ERROR (see Where requests meet).
 
 Register map
 ~~~~~~~~~~~~
@@ -300,17 +302,17 @@ Where requests meet
 - A table write still waiting when the ``clk_dsp`` hold begins ends with
   ERROR, but may already have been written if ``clk_dsp`` performed it just
   before.
-- A transfer whose data phase is under way when the front end sees
-  ``rst_fab_n`` through its synchronizer, or whose address phase the bus
-  accepts while the front end is in reset, ends with the two-cycle ERROR once
-  the handshake has ended. A write ended this way may have been performed, with
-  the write data then on the bus. A transfer whose address phase is still held
-  on the bus when the handshake ends is taken normally.
-- When ``rst_fab_n`` and a ``clk_dsp`` reset overlap, power-on included, and
-  ``hready`` stays low from the ``clk_dsp`` hold to the end of the handshake,
-  the front end ends its handshake with the two-cycle ERROR even if no transfer
-  was under way, because it cannot tell. ``hready`` high in between shows that
-  the data phase is another slave's, and then no ERROR is given.
+- A transfer of ours whose data phase is under way when ``rst_fab_n``
+  reaches the front end's registers, through its synchronizer and handshake,
+  or whose address phase the bus accepts while they are in reset, ends with
+  the two-cycle ERROR once the handshake has ended. If the ``clk_dsp`` hold is
+  up while the registers are in reset, it gets the ERROR at once instead. A
+  write ended this way may have been performed, with the write data then on
+  the bus. An ERROR already under way when the registers enter reset keeps its
+  second cycle, and a transfer whose address phase is still held on the bus
+  when the handshake ends is taken normally. Where the block's ``hreadyout`` is
+  the bus's ``hready``, the bus accepts a transfer during the reset only in an
+  ERROR's second cycle.
 - A read of UNDERRUN_COUNT while ``clk_smp`` is in reset may return a mixture
   of the old count and zero.
 - If several accesses are pending, the front end takes them one at a time in

@@ -541,16 +541,28 @@ directly, so the tester controls reset.
        first word. ``clk_fab``: the AHB front end answers every transfer with
        ERROR
    * - ``rst_fab_n``
-     - the AHB front end returns to idle, and a transfer caught in its data
-       phase ends with ERROR once the handshake has ended
+     - the AHB front end returns to idle. A transfer caught in its data phase,
+       or accepted by the bus while the front end is in reset, ends with ERROR
+       once the handshake has ended (at once if the ``clk_dsp`` hold is up),
+       and an ERROR under way keeps its second cycle
      - ``clk_dsp``: the host request end drops any access it has taken and takes
        no request until the handshake ends
 
 While the AHB front end is in reset, and until its handshake has ended,
-``hreadyout`` is low, so a transfer placed on the bus in the first cycle after
-``rst_fab_n`` rises waits and is then taken normally. A transfer while
-``clk_dsp`` is in reset or in its handshake is answered ERROR, and the first one
-after that handshake has ended is answered normally.
+``hreadyout`` is low except in an ERROR's second cycle. Where the block's
+``hreadyout`` is the bus's ``hready``, a transfer placed on the bus in the first
+cycle after ``rst_fab_n`` rises therefore waits and is then taken normally. A
+transfer while ``clk_dsp`` is in reset or in its handshake is answered ERROR,
+and the first one after that handshake has ended is answered normally.
+
+The front end's response registers (``hreadyout``, ``hresp`` and two flags that
+mark an ERROR's first cycle and an unanswered data phase of ours) have no reset.
+The reset reaches them at their data inputs, so that a response under way is
+never cut and a caught transfer is still known after the handshake. With the
+``clk_dsp`` hold up, as at power-on, the front end in reset answers such a
+transfer at once and clears the flag, so the registers are known from the third
+``clk_fab`` cycle in which both holds are seen with the bus idle. Before that,
+at power-on, their values are not defined.
 
 Crossings
 ---------

@@ -2,7 +2,7 @@
 // access gets the two-cycle ERROR without crossing. A good access is held in the
 // request fields and sent to clk_dsp with a four-phase handshake, with wait states
 // until the acknowledge returns. A transfer caught by a clk_dsp reset, or whose
-// data phase is under way when our own reset acts, ends with ERROR instead.
+// data phase is ours when our own registers enter reset, ends with ERROR instead.
 module ahb_front_end
   import oakengates_pkg::*;
 #(
@@ -90,27 +90,23 @@ module ahb_front_end
   assign writable = (in_registers && register_writable) || in_targets || in_table;
   assign accepted = size_ok && (hwrite ? writable : readable) && !dsp_hold;
 
-  // data phase record
-  // phase_open is high while the bus's data phase is a transfer to us. It follows
-  // the bus at every edge, in reset too, and has no reset, so a transfer that our
-  // reset caught, or that the bus placed on us while we were in reset, is still
-  // known when the handshake ends, and is then ended with ERROR. A clk_dsp hold
-  // seen in reset sets it while the bus waits, since a transfer caught by both
-  // resets cannot have been answered; this also gives it a known value after
-  // power-on, when all three resets overlap. Bus ready high while ours is low
-  // shows that the data phase belongs to another slave.
-  logic phase_open;
-  logic caught;
+  // bus response under reset
+  // hreadyout, hresp and the two flags below have no reset. Our reset reaches
+  // them at their data inputs, so that a response under way is never cut: in
+  // reset an ERROR's first cycle still gets its second. serving marks a data
+  // phase of ours that has not been answered, including one the bus accepts
+  // while we are in reset. Alone, our reset leaves it for the ERROR after the
+  // handshake, so that a transfer held on the bus behind it is then taken
+  // normally. With the clk_dsp hold up, every transfer gets ERROR anyway, so we
+  // answer it at once and clear the flag. All three resets overlap at power-on,
+  // which gives both flags and both outputs a known value within three cycles.
+  logic first_shown;
+  logic serving;
+  logic second_due;
+  logic owed;
 
-  always_ff @(posedge clk) begin
-    if (hready) begin
-      phase_open <= address_phase;
-    end else if (!reset_n && dsp_hold) begin
-      phase_open <= 1'b1;
-    end
-  end
-
-  assign caught = phase_open && !hready && !hreadyout;
+  assign second_due = first_shown && !hready;
+  assign owed = !second_due && (address_phase || serving);
 
   // transfer sequence
   logic can_raise;
@@ -127,19 +123,21 @@ module ahb_front_end
     load_response = 1'b0;
 
     case (state)
-      // We show wait states from reset until our own handshake has ended, so that
-      // a transfer placed on the bus meanwhile is held and then taken normally. A
-      // data phase that the record shows as ours ends with ERROR once the handshake
-      // ends. An ERROR's first cycle that meets bus ready high was not for the
-      // bus's data phase, so we drop it and take the bus as when ready.
+      // We show wait states until our own handshake has ended, so that a
+      // transfer placed on the bus meanwhile is held and then taken normally. A
+      // data phase of ours left open by our reset ends with ERROR once the
+      // handshake ends. The second cycle follows any ERROR's first, including
+      // one begun in reset. An ERROR's first cycle that meets bus ready high was
+      // not for the bus's data phase, so we drop it and take the bus as when
+      // ready.
       STATE_READY, STATE_ERROR: begin
         state_next = STATE_READY;
-        if (state == STATE_ERROR && !hready) begin
+        if (second_due) begin
           ready_next = 1'b1;
         end else begin
           ready_next = !crossing_hold;
           error_next = 1'b0;
-          if (caught) begin
+          if (serving) begin
             ready_next = 1'b0;
             if (!crossing_hold) begin
               error_next = 1'b1;
@@ -202,13 +200,28 @@ module ahb_front_end
     if (!reset_n) begin
       state <= STATE_READY;
       request <= 1'b0;
-      hreadyout <= 1'b0;
-      hresp <= 1'b0;
     end else begin
       state <= state_next;
       request <= request_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
       hreadyout <= ready_next;
       hresp <= error_next;
+      first_shown <= error_next && !ready_next;
+      serving <= state_next != STATE_ERROR && !ready_next && (state_next != STATE_READY || serving);
+    end else if (dsp_hold) begin
+      hreadyout <= second_due;
+      hresp <= second_due || owed;
+      first_shown <= owed;
+      serving <= 1'b0;
+    end else begin
+      hreadyout <= second_due;
+      hresp <= second_due;
+      first_shown <= 1'b0;
+      serving <= serving || address_phase;
     end
   end
 

@@ -27,7 +27,7 @@ reason = "rst_fab_n enters clk_fab only through the two-flop port synchronizer o
 scheme = "other"
 modes = ["capture"]
 from = ["rst_dsp_n", "rst_smp_n", "rst_fab_n"]
-reason = "with test_mode high each reset controller passes its port straight to the reset pins of its domain, and in clk_fab also to the front end's data phase record, past the synchronizer and the handshake, so the tester drives reset directly; the patterns must change the reset ports only while the capture clocks are stopped"
+reason = "with test_mode high each reset controller passes its port straight to the reset pins of its domain, and in clk_fab also to the data inputs of the front end's bus response registers, past the synchronizer and the handshake, so the tester drives reset directly; the patterns must change the reset ports only while the capture clocks are stopped"
 
 # bank ready toggles, clk_smp to clk_dsp
 [[crossing]]
