@@ -42,6 +42,12 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# an SRAM clock pin's own location, since the macro's middle is hundreds of microns away
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {[$box xMin] + [$box dx] / 2}]] [microns [expr {[$box yMin] + [$box dy] / 2}]]]
+}
+
 proc centroid {iterms} {
   set sum_x 0.0
   set sum_y 0.0
@@ -223,7 +229,15 @@ proc clear_height {domain start_x start_y hub_x hub_y} {
 # trunk of one clock
 # From the controller's output mux, repeaters run along a fixed L-shaped route, first upright
 # on met4 and then across on met3, to a hub at the median of the clock's registers. The hub
-# drives one tap for each bin of ungated registers and one for each bin of clock gates.
+# drives one tap for each bin of ungated registers, one for each bin of clock gates and one at
+# each SRAM macro's clock pins.
+# An SRAM clock pin joined to a register bin stretched that bin's leaf tree over the die: in
+# build B9 the tap of 202 clk_smp registers, all within 320 by 190 um beside the hub, also took
+# four record macros 1,360 um apart, so the tree builder put its root 450 um away at their
+# middle, its first stages drove 0.38 and 0.31 pF, and the registers' clock came 1.0 ns later
+# than a compact bin's. Branch balancing then padded the other clk_smp tap by 1.3 ns up to it,
+# and clk_smp's insertion at ss went from 4.83 ns (F13) to 5.73 ns (F15). A macro tap drives its
+# macro's pins directly and is padded like any other branch.
 proc build_trunk {domain root_inst_name} {
   global block trunk_span min_tap_sinks gates_per_tap
   set root [$block findInst $root_inst_name]
@@ -233,12 +247,16 @@ proc build_trunk {domain root_inst_name} {
   set root_net [[$root findITerm X] getNet]
   set gates {}
   set ungated {}
+  set macro_pins [dict create]
   foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match *dlclkp* $master]} {
       lappend gates {*}[clone_gate $iterm]
+    } elseif {[string match sky130_sram_* $master]} {
+      dict lappend macro_pins [[$iterm getInst] getName] $iterm
     } else {
       lappend ungated $iterm
     }
@@ -264,7 +282,7 @@ proc build_trunk {domain root_inst_name} {
   lassign [iterm_location [$root findITerm X]] start_x start_y
   set hub_y [clear_height $domain $start_x $start_y $hub_x $hub_y]
 
-  foreach iterm [concat $gates $ungated] {
+  foreach iterm [concat $gates $ungated {*}[dict values $macro_pins]] {
     $iterm disconnect
   }
 
@@ -308,21 +326,48 @@ proc build_trunk {domain root_inst_name} {
       lappend heads [list gate_tap [lrange $members $first [expr {$first + $gates_per_tap - 1}]]]
     }
   }
+  dict for {macro members} $macro_pins {
+    lappend heads [list macro_tap $members]
+  }
   set placed {}
   foreach head $heads {
     lassign $head kind members
-    lassign [centroid $members] x y
+    if {$kind eq "macro_tap"} {
+      set xs [lmap iterm $members {lindex [pin_location $iterm] 0}]
+      set ys [lmap iterm $members {lindex [pin_location $iterm] 1}]
+      set x [expr {[tcl::mathfunc::min {*}$xs] / 2.0 + [tcl::mathfunc::max {*}$xs] / 2.0}]
+      set y [expr {[tcl::mathfunc::min {*}$ys] / 2.0 + [tcl::mathfunc::max {*}$ys] / 2.0}]
+    } else {
+      lassign [centroid $members] x y
+    }
     lappend placed [list [expr {atan2($y - $hub_y, $x - $hub_x)}] $kind $members $x $y]
   }
-  set placed [lsort -real -index 0 $placed]
+  # The macro taps hang from a hub buffer of their own, in pairs one stage further down, so that
+  # the hub net keeps the register branches' load. On build B9's placement, sharing hub buffers
+  # with pins up to 2 mm away slowed the register taps beside them by up to 0.4 ns, and five
+  # more hub buffers on the hub net slowed every branch by 0.07 ns.
+  set register_heads [lsort -real -index 0 [lsearch -all -inline -not -index 1 $placed macro_tap]]
+  set macro_heads [lsort -real -index 0 [lsearch -all -inline -index 1 $placed macro_tap]]
   set tap_nets {}
   set gate_tap_nets {}
+  set macro_tap_nets {}
   set tap_index 0
   set group_size 2
-  set groups [expr {int(ceil([llength $placed] / double($group_size)))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set hub_branch [add_buffer "clock_hub_${domain}_$group" $hub_net $hub_x $hub_y]
-    foreach entry [lrange $placed [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]] {
+  set hub_groups {}
+  for {set first 0} {$first < [llength $register_heads]} {incr first $group_size} {
+    lappend hub_groups $hub_net [lrange $register_heads $first [expr {$first + $group_size - 1}]]
+  }
+  if {[llength $macro_heads]} {
+    set macro_hub_net [add_buffer "clock_macro_hub_${domain}" $hub_net $hub_x $hub_y]
+    for {set first 0} {$first < [llength $macro_heads]} {incr first $group_size} {
+      lappend hub_groups $macro_hub_net [lrange $macro_heads $first [expr {$first + $group_size - 1}]]
+    }
+  }
+  set group 0
+  foreach {hub_input heads_here} $hub_groups {
+    set hub_branch [add_buffer "clock_hub_${domain}_$group" $hub_input $hub_x $hub_y]
+    incr group
+    foreach entry $heads_here {
       lassign $entry angle kind members x y
       set tap_net [add_buffer "clock_${kind}_${domain}_$tap_index" $hub_branch $x $y]
       foreach iterm $members {
@@ -330,6 +375,8 @@ proc build_trunk {domain root_inst_name} {
       }
       if {$kind eq "tap"} {
         lappend tap_nets $tap_net
+      } elseif {$kind eq "macro_tap"} {
+        lappend macro_tap_nets $tap_net
       } else {
         lappend gate_tap_nets $tap_net
       }
@@ -340,9 +387,10 @@ proc build_trunk {domain root_inst_name} {
   foreach gate $gates {
     lappend gated_nets [[[$gate getInst] findITerm GCLK] getNet]
   }
-  puts [format "%s trunk: %d repeaters to hub at (%.0f, %.0f), %d taps for %d registers and macros, %d gate taps for %d gates" \
-    $domain [llength $points] $hub_x $hub_y [llength $tap_nets] [llength $ungated] [llength $gate_tap_nets] [llength $gates]]
-  return [dict create trunk $trunk_nets taps $tap_nets gate_taps $gate_tap_nets gated $gated_nets]
+  puts [format "%s trunk: %d repeaters to hub at (%.0f, %.0f), %d taps for %d registers, %d gate taps for %d gates, %d macro taps" \
+    $domain [llength $points] $hub_x $hub_y [llength $tap_nets] [llength $ungated] [llength $gate_tap_nets] [llength $gates] \
+    [llength $macro_tap_nets]]
+  return [dict create trunk $trunk_nets taps $tap_nets gate_taps $gate_tap_nets gated $gated_nets macro_taps $macro_tap_nets]
 }
 
 # clock controllers under the PLL pins
@@ -606,7 +654,7 @@ proc sink_latencies {net} {
 
 proc branches {tree} {
   set found {}
-  foreach net [dict get $tree taps] {
+  foreach net [concat [dict get $tree taps] [dict get $tree macro_taps]] {
     lappend found [list [$net getFirstDriverInst] $net]
   }
   foreach net [dict get $tree gated] {
@@ -615,21 +663,38 @@ proc branches {tree} {
   return $found
 }
 
+# A macro tap is one buffer at its pins, whose pads can overshoot by half a pad. On build B9's
+# placement its overshoot set the leaf target, and every clk_dsp register was padded 0.25 ns
+# later, so the targets come from register branches and leaves alone, and a macro tap's pads
+# approach the target from below, as a leaf's do.
+proc register_branch {tree net} {
+  return [expr {[lsearch -exact [dict get $tree macro_taps] $net] < 0}]
+}
+
 set_propagated_clock [all_clocks]
 set pad_count 0
 foreach round {1 2} {
   estimate_parasitics -placement
   dict for {domain tree} $trees {
     set medians {}
+    set register_medians {}
     foreach branch [branches $tree] {
       lassign $branch head net
-      lappend medians [list $head [median [sink_latencies $net]]]
+      set latency [median [sink_latencies $net]]
+      lappend medians [list $head $latency [register_branch $tree $net]]
+      if {[register_branch $tree $net]} {
+        lappend register_medians $latency
+      }
     }
-    set target [tcl::mathfunc::max {*}[lmap entry $medians {lindex $entry 1}]]
+    set target [tcl::mathfunc::max {*}$register_medians]
     foreach entry $medians {
-      lassign $entry head latency
+      lassign $entry head latency registers
       set lack [expr {$target - $latency}]
-      set pads [expr {int(round($lack / $pad_delay))}]
+      if {$registers} {
+        set pads [expr {int(round($lack / $pad_delay))}]
+      } else {
+        set pads [expr {int(floor($lack / $pad_delay + 0.25))}]
+      }
       if {$lack < $pad_threshold || $pads < 1} {
         continue
       }
@@ -708,7 +773,7 @@ set leaf_pad_delay 0.26
 
 proc leaf_nets {tree} {
   set leaves {}
-  set nets [concat [dict get $tree taps] [dict get $tree gated]]
+  set nets [concat [dict get $tree taps] [dict get $tree macro_taps] [dict get $tree gated]]
   while {[llength $nets]} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
@@ -755,12 +820,20 @@ foreach round {1 2 3} {
   set added 0
   dict for {domain tree} $trees {
     set medians {}
+    set register_values {}
     foreach net [leaf_nets $tree] {
-      lappend medians [list $net [median [leaf_latencies $net]]]
+      set latency [median [leaf_latencies $net]]
+      lappend medians [list $net $latency]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} {
+          lappend register_values $latency
+          break
+        }
+      }
     }
     set values [lmap entry $medians {lindex $entry 1}]
     if {$round == 1} {
-      dict set leaf_targets $domain [tcl::mathfunc::max {*}$values]
+      dict set leaf_targets $domain [tcl::mathfunc::max {*}$register_values]
     }
     set target [dict get $leaf_targets $domain]
     set earliest [tcl::mathfunc::min {*}$values]
