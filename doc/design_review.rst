@@ -1183,3 +1183,56 @@ stands:
      - Not changed here. The AHB-Lite list should name this exception.
      - not covered.
 
+The text as it now stands was reviewed again in the same way. Its findings
+join the table as rows Z9 to Z13:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z9
+     - With ``rst_fab_n`` alone and an idle master, the IDLE data phase waits
+       about 20 cycles, while the AHB-Lite section also promised IDLE a
+       zero-wait OKAY, so the text gave two outcomes.
+     - major
+     - The AHB-Lite section now states the wait as a departure from
+       AHB-Lite, with its reason. The behaviour is not changed (rows Y4, Z1).
+     - bench run ``reset_fab``.
+   * - Z10
+     - A good transfer taken in an ERROR's second cycle during the handshake,
+       before the registers enter reset, was read as waiting and taken
+       normally by one sentence and as under way in the reset by another.
+     - minor
+     - The interface now says that such a transfer counts as under way when
+       the registers enter reset, and ends with ERROR after the handshake.
+     - not covered. No run places a good transfer in that cycle.
+   * - Z11
+     - A ``clk_dsp`` hold that first reaches the front end after its
+       registers leave reset, with a transfer kept, could read as giving the
+       ERROR at once or after the handshake.
+     - minor
+     - The interface now says such a hold leaves the ERROR at the end of the
+       handshake, and that the transfer gets exactly one ERROR.
+     - not covered.
+   * - Z12
+     - The windows (registers in reset, handshake ended) are stated as
+       internal events with no cycle bounds from the port edges, so a
+       testbench cannot place a transfer in them by the port alone.
+     - minor
+     - Not changed yet, as for row Z2.
+     - not covered.
+   * - Z13
+     - In test mode there is no handshake and no ``clk_dsp`` hold, so the
+       flags keep their power-up values through a tester's reset, a flag that
+       powers up set gives an ERROR with no transfer, and ``rst_dsp_n`` does
+       not make the front end answer ERROR.
+     - minor
+     - Not changed, as for row Y9. Test mode is for scan, and the patterns
+       load every register through the chains.
+     - not covered. The four-state simulation runs with ``test_mode`` low.
+

@@ -140,12 +140,15 @@ any of these, without side effect:
 - any transfer while ``clk_dsp`` is in reset or its reset handshake is running,
   and one that was waiting when that began
 
-IDLE and BUSY transfers get a zero-wait OKAY. ``hreadyout`` is high when no
-transfer is pending. While the front end is in reset or its reset handshake runs,
-``hreadyout`` is low except in the second cycle of an ERROR. Where the block's
-``hreadyout`` is the bus's ``hready``, a transfer placed on the bus then waits
-and is taken once the handshake has ended. One that the bus accepts while the
-front end is in reset ends with ERROR (see Where requests meet).
+IDLE and BUSY transfers get a zero-wait OKAY, and ``hreadyout`` is high when no
+transfer is pending, except around ``rst_fab_n``. While the front end is in
+reset or its reset handshake runs, ``hreadyout`` is low except in the second
+cycle of an ERROR, even in the data phase of an IDLE transfer. This departs
+from AHB-Lite so that a transfer placed on the bus meanwhile waits and is then
+taken normally, where the block's ``hreadyout`` is the bus's ``hready``. A
+transfer that the bus accepts in that time, in an ERROR's second cycle or as
+another slave's data phase ends, ends with ERROR unless the front end has
+already left reset (see Where requests meet).
 
 Register map
 ~~~~~~~~~~~~
@@ -306,7 +309,11 @@ Where requests meet
   reaches the front end's registers, through its synchronizer and handshake,
   or whose address phase the bus accepts while they are in reset, ends with
   the two-cycle ERROR once the handshake has ended. If the ``clk_dsp`` hold is
-  up while the registers are in reset, it gets the ERROR at once instead. A
+  up while the registers are in reset, it gets the ERROR at once instead; a
+  hold that first comes after they leave reset leaves the ERROR at the end of
+  the handshake. Such a transfer gets exactly one ERROR. A transfer accepted
+  during the handshake but before the registers enter reset counts as under
+  way when they do. A
   write ended this way may have been performed, with the write data then on
   the bus. An ERROR already under way when the registers enter reset keeps its
   second cycle, and a transfer whose address phase is still held on the bus
