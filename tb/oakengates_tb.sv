@@ -2496,6 +2496,490 @@ module oakengates_tb;
              overlap_reads, overlap_okay, overlap_errors);
   endtask
 
+  // bus protocol monitor
+  // Address phases are sampled at the rising edge of clk_fab and the slave's
+  // outputs at the falling edge, so neither sample races the master.
+  bit bus_watch = 1'b0;
+  bit bus_watched_before = 1'b0;
+  bit bus_ready_before = 1'b0;
+  bit bus_error_first = 1'b0;
+  bit bus_address = 1'b0;
+  bit block_data_phase = 1'b0;
+  int bus_cycles = 0;
+  int bus_error_cycles = 0;
+
+  always @(posedge clk_fab)
+    bus_address = hsel && htrans[1];
+
+  always @(negedge clk_fab) begin
+    if (bus_ready_before)
+      block_data_phase = bus_address;
+    if (bus_watch) begin
+      bus_cycles++;
+      checks++;
+      if (hresp) begin
+        bus_error_cycles++;
+        if (!block_data_phase)
+          fail("hresp high with no transfer in the data phase");
+      end
+      if (bus_watched_before) begin
+        if (bus_error_first && !(hreadyout && hresp))
+          fail($sformatf("ERROR's first cycle followed by hreadyout %b and hresp %b", hreadyout, hresp));
+        if (!bus_error_first && hreadyout && hresp)
+          fail("ERROR's second cycle without its first");
+      end
+    end
+    bus_watched_before = bus_watch;
+    bus_ready_before = hreadyout;
+    bus_error_first = !hreadyout && hresp;
+  end
+
+  // a reset port edge, with the scoreboard's part of pulse_reset
+  // Domains are numbered 0 for clk_dsp, 1 for clk_smp and 2 for clk_fab.
+  task automatic drive_reset_port(int domain, bit level);
+    if (!level) begin
+      if (domain != 2) begin
+        reset_window = 1'b1;
+        reset_released = 1'b0;
+      end
+      if (domain == 0)
+        clear_doppler_on_restart = 1'b1;
+      if (domain == 1) begin
+        while (pending_fits.size() > 0 && pending_fits[0].due <= $realtime) begin
+          current_fit = pending_fits.pop_front();
+          current_fit_valid = 1'b1;
+        end
+      end
+    end else begin
+      if (domain == 1) begin
+        pulse_number = 0;
+        pending_fits.delete();
+        fit_checks.delete();
+      end
+      if (domain == 0) begin
+        pending_fits.delete();
+        fit_checks.delete();
+        current_fit_valid = 1'b0;
+        fits_expected = 0;
+        pulses_accepted = 0;
+        reset_shadows();
+      end
+    end
+    case (domain)
+      0: rst_dsp_n = level;
+      1: rst_smp_n = level;
+      default: rst_fab_n = level;
+    endcase
+    if (level && domain != 2 && rst_dsp_n && rst_smp_n) begin
+      reset_released = 1'b1;
+      release_time = $realtime;
+    end
+  endtask
+
+  // resets that overlap on an idle bus
+  // Moments are in ns from the start of a case, indexed by domain. A negative
+  // fall leaves that reset alone. No transfer is placed until the bound after
+  // the last release has passed.
+  localparam real QUIET_BOUND_NS = 2000.0;
+
+  int  quiet_cases = 0;
+  int  quiet_power_on = 0;
+  int  quiet_failures = 0;
+  int  quiet_cycles = 0;
+  real quiet_settle_ns = 0.0;
+
+  task automatic resets_on_idle_bus(real fall_ns [3], real rise_ns [3], bit from_power_on, bit id_known);
+    string       port_names [3] = '{"rst_dsp_n", "rst_smp_n", "rst_fab_n"};
+    real         moments [6];
+    bit          done [6];
+    int          pick;
+    realtime     start;
+    realtime     last_release;
+    realtime     last_busy;
+    int          errors_before;
+    int          error_cycles;
+    int          cycles;
+    string       name;
+    logic [31:0] data;
+
+    start = $realtime;
+    errors_before = errors;
+    name = "";
+    for (int d = 0; d < 3; d++) begin
+      moments[d] = fall_ns[d];
+      moments[d + 3] = rise_ns[d];
+      if (fall_ns[d] >= 0.0) begin
+        if (name != "")
+          name = {name, ", "};
+        name = {name, $sformatf("%s low %0.1f to %0.1f ns", port_names[d], fall_ns[d], rise_ns[d])};
+      end
+    end
+    // At power-on the front end's outputs are defined only from the third cycle
+    // of its reset, so the watch starts ten clk_fab cycles in.
+    if (from_power_on) begin
+      name = {name, " from power-on"};
+      #(10.0 * FAB_PERIOD_NS);
+      bus_watch = 1'b1;
+    end
+    error_cycles = bus_error_cycles;
+    cycles = bus_cycles;
+
+    // port edges in time order
+    foreach (done[e])
+      done[e] = fall_ns[e % 3] < 0.0;
+    forever begin
+      pick = -1;
+      foreach (done[e])
+        if (!done[e] && (pick < 0 || moments[e] < moments[pick]))
+          pick = e;
+      if (pick < 0)
+        break;
+      if (start + moments[pick] > $realtime)
+        #(start + moments[pick] - $realtime);
+      drive_reset_port(pick % 3, pick >= 3);
+      done[pick] = 1'b1;
+    end
+    last_release = $realtime;
+
+    // ready and OKAY once the handshakes have ended
+    last_busy = last_release;
+    while ($realtime < last_release + QUIET_BOUND_NS) begin
+      @(negedge clk_fab);
+      if (!hreadyout || hresp)
+        last_busy = $realtime;
+    end
+    for (int n = 0; n < 10; n++) begin
+      @(negedge clk_fab);
+      checks++;
+      if (!hreadyout || hresp)
+        fail($sformatf("hreadyout %b and hresp %b %0.0f ns after the last release, with %s", hreadyout, hresp,
+                       $realtime - last_release, name));
+    end
+    if (last_busy - last_release > quiet_settle_ns)
+      quiet_settle_ns = last_busy - last_release;
+
+    // a normal access
+    read_register(ID, data);
+    if (id_known)
+      expect_equal($sformatf("ID after %s", name), data, id_value);
+    else
+      expect_equal($sformatf("ID[31:8] after %s", name), data[31:8], 24'h525445);
+    expect_equal($sformatf("clk_fab cycles with hresp high, with %s", name), bus_error_cycles - error_cycles, 0);
+
+    quiet_cases++;
+    quiet_cycles += bus_cycles - cycles;
+    quiet_failures += errors - errors_before;
+  endtask
+
+  // power-on and the same again with every clock running, released in several orders
+  task automatic power_on_orders();
+    real falls [3] = '{0.0, 0.0, 0.0};
+    real rises [6][3] = '{'{604.3, 737.3, 520.3}, '{400.0, 550.0, 970.0}, '{1097.1, 800.0, 1060.6},
+                          '{650.0, 650.0, 650.0}, '{710.0, 1290.8, 721.4}, '{1054.2, 755.3, 455.3}};
+
+    for (int k = 0; k < 6; k++) begin
+      resets_on_idle_bus(falls, rises[k], k == 0, 1'b0);
+      quiet_power_on++;
+    end
+  endtask
+
+  // rst_dsp_n and rst_fab_n mid-run, each falling first in turn
+  task automatic overlapping_dsp_fab();
+    real falls [8][3] = '{'{0.0, -1.0, 0.0}, '{0.0, -1.0, 75.3}, '{0.0, -1.0, 200.0}, '{0.0, -1.0, 13.9},
+                          '{0.0, -1.0, 0.0}, '{130.7, -1.0, 0.0}, '{200.1, -1.0, 0.0}, '{199.9, -1.0, 0.0}};
+    real rises [8][3] = '{'{400.0, -1.0, 400.0}, '{900.0, -1.0, 1110.0}, '{1400.0, -1.0, 1100.0},
+                          '{1000.0, -1.0, 1013.9}, '{655.0, -1.0, 620.0}, '{980.7, -1.0, 1100.0},
+                          '{750.0, -1.0, 450.0}, '{1599.9, -1.0, 1399.9}};
+
+    for (int k = 0; k < 8; k++) begin
+      resets_on_idle_bus(falls[k], rises[k], 1'b0, 1'b1);
+      wait_smp(200);
+    end
+  endtask
+
+  // ERROR stream across rst_fab_n
+  // The master is not reset with the front end. It reads addresses in no window
+  // back to back, or drops to IDLE in each ERROR's second cycle and places the
+  // next read after it.
+  typedef struct {
+    realtime began;
+    bit      ready;
+    bit      error;
+    bit      taken;
+  } bus_cycle_t;
+
+  localparam int ENTRY_FIRST = 0;
+  localparam int ENTRY_SECOND = 1;
+  localparam int ENTRY_WAITING = 2;
+  localparam real STREAM_TAIL_NS = 600.0;
+  localparam real STREAM_LIMIT_NS = 4000.0;
+
+  bus_cycle_t stream_cycles [$];
+  realtime    fab_edges [$];
+  realtime    dsp_edges [$];
+  bit         edge_logging = 1'b0;
+  real        stream_fall_delay_ns = 0.0;
+  real        stream_hold_ns = 0.0;
+  bit         stream_released = 1'b0;
+  realtime    stream_fall_time = 0.0;
+  realtime    stream_release_time = 0.0;
+  int         stream_taken = 0;
+  int         stream_answered = 0;
+  int         stream_errors = 0;
+  int         stream_okays = 0;
+
+  always @(posedge clk_fab)
+    if (edge_logging)
+      fab_edges.push_back($realtime);
+
+  always @(posedge clk_dsp)
+    if (edge_logging)
+      dsp_edges.push_back($realtime);
+
+  function automatic realtime fab_edge_after(realtime moment);
+    foreach (fab_edges[i])
+      if (fab_edges[i] > moment)
+        return fab_edges[i];
+    return -1.0;
+  endfunction
+
+  function automatic realtime dsp_edge_after(realtime moment);
+    foreach (dsp_edges[i])
+      if (dsp_edges[i] > moment)
+        return dsp_edges[i];
+    return -1.0;
+  endfunction
+
+  // clk_fab edge at which the front end's registers enter reset
+  // No port shows it, so we follow the fall of rst_fab_n through the two-stage
+  // port synchronizer and a register to the hold request, through the two-stage
+  // synchronizer and register of the clk_dsp acknowledge, and back through two
+  // stages to the register that resets the domain. It only sorts the cases.
+  function automatic realtime reset_entry_edge(realtime fall);
+    realtime hold_edge;
+    realtime acknowledge_edge;
+
+    hold_edge = fab_edge_after(fab_edge_after(fab_edge_after(fall)));
+    acknowledge_edge = dsp_edge_after(dsp_edge_after(dsp_edge_after(hold_edge)));
+    return fab_edge_after(fab_edge_after(fab_edge_after(acknowledge_edge)));
+  endfunction
+
+  // The cycle before the entry edge tells which ERROR cycle the slave shows
+  // while its registers enter reset.
+  function automatic int entry_cycle(realtime entry);
+    for (int i = 1; i < stream_cycles.size(); i++) begin
+      if (stream_cycles[i].began == entry) begin
+        if (!stream_cycles[i - 1].ready && stream_cycles[i - 1].error)
+          return ENTRY_SECOND;
+        if (stream_cycles[i - 1].ready && stream_cycles[i - 1].error && stream_cycles[i - 1].taken)
+          return ENTRY_FIRST;
+        return ENTRY_WAITING;
+      end
+    end
+    return ENTRY_WAITING;
+  endfunction
+
+  task automatic print_stream_cycles(realtime from, realtime to, realtime entry);
+    string notes;
+
+    foreach (stream_cycles[i]) begin
+      if (stream_cycles[i].began >= from && stream_cycles[i].began <= to) begin
+        notes = "";
+        if (stream_cycles[i].taken)
+          notes = {notes, ", next read taken"};
+        if (stream_cycles[i].began == entry)
+          notes = {notes, ", reset entered"};
+        $display("%t    cycle from %t: hreadyout %b hresp %b%s", $realtime, stream_cycles[i].began,
+                 stream_cycles[i].ready, stream_cycles[i].error, notes);
+      end
+    end
+  endtask
+
+  task automatic error_stream(bit idle_after_first, real fall_ns, real hold_ns, string name);
+    bit          taken;
+    bit          pending;
+    bit          in_data;
+    bit          error_first;
+    bit          ended_error;
+    bit          placing;
+    bit          timer_started;
+    int          taken_here;
+    int          answered_here;
+    logic [15:0] address;
+    bus_cycle_t  shown;
+
+    bus_acquire();
+    stream_cycles.delete();
+    fab_edges.delete();
+    dsp_edges.delete();
+    edge_logging = 1'b1;
+    stream_released = 1'b0;
+    taken = 1'b0;
+    pending = 1'b0;
+    in_data = 1'b0;
+    error_first = 1'b0;
+    placing = 1'b1;
+    timer_started = 1'b0;
+    taken_here = 0;
+    answered_here = 0;
+    address = 16'h0800;
+
+    @(negedge clk_fab);
+    forever begin
+      // data phase of the read taken at the last edge
+      if (taken) begin
+        in_data = 1'b1;
+        pending = 1'b0;
+        error_first = 1'b0;
+        hsel = 1'b0;
+        htrans = 2'b00;
+      end
+
+      // response
+      ended_error = 1'b0;
+      if (in_data) begin
+        if (hreadyout) begin
+          answered_here++;
+          checks++;
+          if (hresp)
+            stream_errors++;
+          else
+            stream_okays++;
+          if (hresp && !error_first)
+            fail($sformatf("read ends ERROR without its first cycle, %s", name));
+          in_data = 1'b0;
+          ended_error = hresp;
+        end else begin
+          error_first = hresp;
+        end
+      end
+
+      // next address phase
+      if (stream_released && $realtime > stream_release_time + STREAM_TAIL_NS)
+        placing = 1'b0;
+      if (idle_after_first && ended_error && pending) begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+        pending = 1'b0;
+      end else if (!pending && placing) begin
+        hsel = 1'b1;
+        htrans = 2'b10;
+        haddr = address;
+        hwrite = 1'b0;
+        hsize = 3'd2;
+        pending = 1'b1;
+      end
+
+      // this cycle, for the count
+      taken = hreadyout && pending;
+      shown.began = fab_edges.size() > 0 ? fab_edges[fab_edges.size() - 1] : -1.0;
+      shown.ready = hreadyout;
+      shown.error = hresp;
+      shown.taken = taken;
+      stream_cycles.push_back(shown);
+
+      // reset timed from the edge that takes the first read
+      if (taken) begin
+        taken_here++;
+        address = 16'h0800 + ((address + 16'd4) & 16'h03FC);
+        if (!timer_started) begin
+          timer_started = 1'b1;
+          stream_fall_delay_ns = FAB_PERIOD_NS / 2.0 + fall_ns;
+          stream_hold_ns = hold_ns;
+          fork
+            begin
+              #(stream_fall_delay_ns);
+              rst_fab_n = 1'b0;
+              stream_fall_time = $realtime;
+              #(stream_hold_ns);
+              rst_fab_n = 1'b1;
+              stream_release_time = $realtime;
+              stream_released = 1'b1;
+            end
+          join_none
+        end
+      end
+
+      if (!placing && !pending && !in_data && !taken)
+        break;
+      @(negedge clk_fab);
+      if (stream_released && $realtime > stream_release_time + STREAM_LIMIT_NS) begin
+        if (pending)
+          fail($sformatf("an address phase still waits to be taken %0.0f ns after rst_fab_n rose, %s",
+                         $realtime - stream_release_time, name));
+        else
+          fail($sformatf("a read still waits for its answer %0.0f ns after rst_fab_n rose, %s",
+                         $realtime - stream_release_time, name));
+        break;
+      end
+    end
+
+    hsel = 1'b0;
+    htrans = 2'b00;
+    edge_logging = 1'b0;
+    bus_busy = 1'b0;
+    expect_equal($sformatf("reads answered of %0d taken, %s", taken_here, name), answered_here, taken_here);
+    stream_taken += taken_here;
+    stream_answered += answered_here;
+  endtask
+
+  // rst_fab_n falls in each of ten consecutive cycles, at three points in the cycle
+  task automatic error_stream_sweep();
+    real         phases [3] = '{3.0, 9.5, 16.0};
+    int          entries [2][3];
+    int          index;
+    int          errors_before;
+    int          failures;
+    bit          shown [2];
+    real         hold_ns;
+    realtime     entry;
+    int          entered;
+    string       master;
+    string       name;
+    logic [31:0] data;
+
+    index = 0;
+    failures = 0;
+    foreach (entries[m, e])
+      entries[m][e] = 0;
+    shown = '{1'b0, 1'b0};
+    for (int mode = 0; mode < 2; mode++) begin
+      if (mode == 1)
+        master = "IDLE after each first ERROR cycle";
+      else
+        master = "back to back";
+      for (int cycle = 0; cycle < 10; cycle++) begin
+        for (int step = 0; step < 3; step++) begin
+          hold_ns = 350.0 + real'((137 * index) % 1001);
+          name = $sformatf("%s, rst_fab_n %0.1f ns after the first read's edge for %0.0f ns", master,
+                           FAB_PERIOD_NS * real'(cycle) + phases[step], hold_ns);
+          errors_before = errors;
+          error_stream(mode == 1, FAB_PERIOD_NS * real'(cycle) + phases[step], hold_ns, name);
+          read_register(ID, data);
+          expect_equal($sformatf("ID after an ERROR stream, %s", name), data, id_value);
+          entry = reset_entry_edge(stream_fall_time);
+          entered = entry_cycle(entry);
+          entries[mode][entered]++;
+          if (errors != errors_before) begin
+            failures += errors - errors_before;
+            if (!shown[mode]) begin
+              shown[mode] = 1'b1;
+              $display("%t  failed with %s; reset entered at %t", $realtime, name, entry);
+              print_stream_cycles(stream_fall_time - 2.0 * FAB_PERIOD_NS, entry + 5.0 * FAB_PERIOD_NS, entry);
+            end
+          end
+          index++;
+        end
+      end
+    end
+    $display("%t  ERROR stream across rst_fab_n %s: %0d cases, %0d reads taken, %0d answered (%0d ERROR, %0d OKAY), %0d checks failed",
+             $realtime, failures == 0 ? "PASS" : "FAIL", index, stream_taken, stream_answered, stream_errors,
+             stream_okays, failures);
+    $display("%t  reset entered back to back: %0d in the first ERROR cycle, %0d in the second, %0d elsewhere; with IDLE after the first: %0d, %0d, %0d while the read waited",
+             $realtime, entries[0][ENTRY_FIRST], entries[0][ENTRY_SECOND], entries[0][ENTRY_WAITING],
+             entries[1][ENTRY_FIRST], entries[1][ENTRY_SECOND], entries[1][ENTRY_WAITING]);
+  endtask
+
   // resets of clk_fab alone, with transfers in flight
   task automatic run_reset_fab();
     logic [31:0] data;
@@ -2507,6 +2991,7 @@ module oakengates_tb;
     int spare;
     bit pulses_done;
 
+    power_on_orders();
     power_on();
     spare = num_targets - 1;
     load_table();
@@ -2615,6 +3100,14 @@ module oakengates_tb;
     expect_register(UNDERRUN_COUNT, 32'd0, "UNDERRUN_COUNT after rst_fab_n");
     $display("R8 covered: rst_fab_n in each clk_fab cycle of a write and in reads: no transfer from reset values, echoes undisturbed");
     $display("R9 covered: echoes and DAC stream continued through %0d rst_fab_n resets", 16 + 1 + 6);
+
+    error_stream_sweep();
+    overlapping_dsp_fab();
+    $display("%t  resets on an idle bus %s: %0d cases (%0d with all three resets, %0d with rst_dsp_n and rst_fab_n), %0d clk_fab cycles watched, %0d checks failed, hreadyout low at most %0.0f ns after the last release",
+             $realtime, quiet_failures == 0 ? "PASS" : "FAIL", quiet_cases, quiet_power_on, quiet_cases - quiet_power_on,
+             quiet_cycles, quiet_failures, quiet_settle_ns);
+    $display("%t  bus monitor: %0d clk_fab cycles watched, %0d with hresp high", $realtime, bus_cycles,
+             bus_error_cycles);
   endtask
 
   // rst_dsp_n in each clk_fab cycle of a read and of a write
@@ -3509,7 +4002,7 @@ module oakengates_tb;
       "doppler": watchdog_us = 300.0;
       "reset_smp": watchdog_us = 400.0;
       "reset_dsp": watchdog_us = 700.0;
-      "reset_fab": watchdog_us = 300.0;
+      "reset_fab": watchdog_us = 700.0;
       "reset_ahb": watchdog_us = 300.0;
       "reset_fab_transfer": watchdog_us = 400.0;
       "test_mode": watchdog_us = 300.0;
