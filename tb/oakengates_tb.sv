@@ -2614,13 +2614,8 @@ module oakengates_tb;
         name = {name, $sformatf("%s low %0.1f to %0.1f ns", port_names[d], fall_ns[d], rise_ns[d])};
       end
     end
-    // At power-on the front end's outputs are defined only from the third cycle
-    // of its reset, so the watch starts ten clk_fab cycles in.
-    if (from_power_on) begin
+    if (from_power_on)
       name = {name, " from power-on"};
-      #(10.0 * FAB_PERIOD_NS);
-      bus_watch = 1'b1;
-    end
     error_cycles = bus_error_cycles;
     cycles = bus_cycles;
 
@@ -2636,6 +2631,12 @@ module oakengates_tb;
         break;
       if (start + moments[pick] > $realtime)
         #(start + moments[pick] - $realtime);
+
+      // At power-on we start the watch at the first port release, because the front
+      // end's outputs are undefined until its reset and the clk_dsp hold have been
+      // seen for three cycles, which hangs on when the reset controllers settle.
+      if (from_power_on && pick >= 3)
+        bus_watch = 1'b1;
       drive_reset_port(pick % 3, pick >= 3);
       done[pick] = 1'b1;
     end
@@ -2980,6 +2981,204 @@ module oakengates_tb;
              entries[1][ENTRY_FIRST], entries[1][ENTRY_SECOND], entries[1][ENTRY_WAITING]);
   endtask
 
+  // a transfer caught by rst_fab_n, with rst_dsp_n around it
+  // rst_fab_n is held for 2 us, so that an ERROR given at once in reset and one
+  // given at the end of the handshake lie far apart. Moments are in ns from the
+  // edge that takes the transfer's address phase.
+  localparam real CAUGHT_HOLD_NS = 2000.0;
+  localparam int  DSP_AFTER = 0;
+  localparam int  DSP_BEFORE = 1;
+  localparam int  DSP_AFTER_RELEASE = 2;
+
+  int  caught_cases [3] = '{0, 0, 0};
+  int  caught_waiting [3] = '{0, 0, 0};
+  int  caught_failures = 0;
+  real caught_latest_ns = 0.0;
+  real caught_after_release_min_ns = 1.0e9;
+  real caught_after_release_max_ns = 0.0;
+
+  task automatic caught_transfer(int order, bit write, real fab_fall_ns, real dsp_fall_ns, real dsp_low_ns,
+                                 string name);
+    logic [15:0] address;
+    logic [31:0] wdata;
+    logic [15:0] spare_delay;
+    realtime     taken_edge;
+    realtime     fab_fall;
+    realtime     fab_rise;
+    realtime     dsp_fall;
+    realtime     dsp_rise;
+    realtime     last_release;
+    realtime     first_seen;
+    realtime     answered;
+    bit          answered_low;
+    string       when;
+    bit          in_data;
+    bit          error_first;
+    int          error_cycles;
+    int          errors_before;
+    int          waits;
+    response_t   response;
+
+    errors_before = errors;
+    spare_delay = delay_address(num_targets - 1);
+    address = write ? spare_delay : ID;
+    wdata = 32'h0000_0600 + 32'(caught_cases[order]);
+    bus_acquire();
+    fab_edges.delete();
+    dsp_edges.delete();
+    edge_logging = 1'b1;
+
+    // address phase
+    @(negedge clk_fab);
+    waits = 0;
+    while (!hreadyout && waits < transfer_limit) begin
+      @(negedge clk_fab);
+      waits++;
+    end
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = 3'd2;
+
+    // reset ports
+    taken_edge = $realtime + FAB_PERIOD_NS / 2.0;
+    fab_fall = taken_edge + fab_fall_ns;
+    fab_rise = fab_fall + CAUGHT_HOLD_NS;
+    dsp_fall = taken_edge + dsp_fall_ns;
+    dsp_rise = dsp_fall + dsp_low_ns;
+    last_release = fab_rise > dsp_rise ? fab_rise : dsp_rise;
+    fork
+      begin
+        #(fab_fall - $realtime);
+        drive_reset_port(2, 1'b0);
+        #(CAUGHT_HOLD_NS);
+        drive_reset_port(2, 1'b1);
+      end
+      begin
+        #(dsp_fall - $realtime);
+        drive_reset_port(0, 1'b0);
+        #(dsp_low_ns);
+        drive_reset_port(0, 1'b1);
+      end
+    join_none
+
+    // data phase, and every cycle until the handshakes have ended
+    @(negedge clk_fab);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = write ? wdata : 32'h0000_0000;
+    in_data = 1'b1;
+    error_first = 1'b0;
+    error_cycles = 0;
+    first_seen = 0.0;
+    answered = 0.0;
+    answered_low = 1'b0;
+    response = RESP_HANG;
+    while ($realtime < last_release + QUIET_BOUND_NS) begin
+      if (hresp)
+        error_cycles++;
+      if (in_data && hreadyout) begin
+        in_data = 1'b0;
+        response = hresp ? RESP_ERROR : RESP_OKAY;
+        answered = $realtime;
+        answered_low = !rst_fab_n;
+        if (hresp && !error_first)
+          fail($sformatf("%s ends ERROR without its first cycle", name));
+      end else if (in_data) begin
+        if (error_first)
+          fail($sformatf("%s has hreadyout low in the second cycle of its ERROR", name));
+        if (hresp && !error_first)
+          first_seen = $realtime;
+        error_first = hresp;
+      end
+      @(negedge clk_fab);
+    end
+    for (int n = 0; n < 10; n++) begin
+      checks++;
+      if (!hreadyout || hresp)
+        fail($sformatf("hreadyout %b and hresp %b %0.0f ns after the last release, %s", hreadyout, hresp,
+                       $realtime - last_release, name));
+      @(negedge clk_fab);
+    end
+    edge_logging = 1'b0;
+    hwdata = 32'h0000_0000;
+    bus_busy = 1'b0;
+
+    // one ERROR, at once in reset or at the end of the handshake
+    checks++;
+    if (response != RESP_ERROR) begin
+      fail($sformatf("%s answered %s, expected ERROR", name, response.name()));
+    end else if (order == DSP_AFTER_RELEASE) begin
+      checks++;
+      if (first_seen < fab_rise)
+        fail($sformatf("%s, answered ERROR %0.0f ns after rst_fab_n fell and before its release, expected at the end of the handshake",
+                       name, first_seen - fab_fall));
+      if (answered - fab_rise < caught_after_release_min_ns)
+        caught_after_release_min_ns = answered - fab_rise;
+      if (answered - fab_rise > caught_after_release_max_ns)
+        caught_after_release_max_ns = answered - fab_rise;
+    end else begin
+      checks++;
+      when = answered_low ? "while it was low" : "after its release";
+      if (!answered_low || answered > fab_rise - CAUGHT_HOLD_NS / 2.0)
+        fail($sformatf("%s, answered ERROR %0.0f ns after rst_fab_n fell and %s, expected while it was low and well before its release",
+                       name, answered - fab_fall, when));
+      if (answered - fab_fall > caught_latest_ns)
+        caught_latest_ns = answered - fab_fall;
+
+      // The estimated entry edge only sorts the cases.
+      if (first_seen > reset_entry_edge(fab_fall) + FAB_PERIOD_NS / 2.0)
+        caught_waiting[order]++;
+    end
+    expect_equal($sformatf("clk_fab cycles with hresp high, %s", name), error_cycles, 2);
+
+    // normal accesses once both handshakes have ended
+    expect_register(ID, id_value, $sformatf("ID after %s", name));
+    expect_register(spare_delay, 32'd128, $sformatf("DELAY(%0d) after %s", num_targets - 1, name));
+    write_register(spare_delay, wdata + 32'h0000_1000);
+    expect_register(spare_delay, wdata + 32'h0000_1000, $sformatf("DELAY(%0d) written after %s", num_targets - 1,
+                                                                   name));
+    caught_cases[order]++;
+    caught_failures += errors - errors_before;
+  endtask
+
+  // rst_dsp_n after rst_fab_n, just before it, and after its release, at several placements
+  task automatic caught_transfer_sweep();
+    string kind;
+    string side;
+    string name;
+    real   fab_fall;
+    real   dsp_fall;
+    real   dsp_low;
+
+    for (int order = 0; order < 3; order++) begin
+      for (int k = 0; k < 8; k++) begin
+        kind = k % 2 == 1 ? $sformatf("write of DELAY(%0d)", num_targets - 1) : "read of ID";
+        fab_fall = 2.0 + 4.7 * real'(k);
+        dsp_low = 400.0 + 50.0 * real'(k);
+        case (order)
+          DSP_AFTER: dsp_fall = fab_fall + 20.0 + 37.0 * real'(k);
+          DSP_BEFORE: dsp_fall = fab_fall - 0.5 - 2.0 * real'(k);
+          default: dsp_fall = fab_fall + CAUGHT_HOLD_NS + 30.0 + 15.0 * real'(k);
+        endcase
+        side = dsp_fall > fab_fall ? "after" : "before";
+        if (order == DSP_AFTER_RELEASE)
+          name = $sformatf("%s with rst_fab_n %0.1f ns into its data phase and rst_dsp_n %0.1f ns after its release",
+                           kind, fab_fall, dsp_fall - fab_fall - CAUGHT_HOLD_NS);
+        else
+          name = $sformatf("%s with rst_fab_n %0.1f ns into its data phase and rst_dsp_n %0.1f ns %s it", kind,
+                           fab_fall, dsp_fall > fab_fall ? dsp_fall - fab_fall : fab_fall - dsp_fall, side);
+        caught_transfer(order, k % 2 == 1, fab_fall, dsp_fall, dsp_low, name);
+      end
+    end
+    $display("%t  transfer caught by rst_fab_n %s: rst_dsp_n after it %0d cases (%0d still waiting when the front end entered reset), just before it %0d (%0d still waiting), after its release %0d; ERROR at most %0.0f ns after rst_fab_n fell, or %0.0f to %0.0f ns after it rose; %0d checks failed",
+             $realtime, caught_failures == 0 ? "PASS" : "FAIL", caught_cases[DSP_AFTER], caught_waiting[DSP_AFTER],
+             caught_cases[DSP_BEFORE], caught_waiting[DSP_BEFORE], caught_cases[DSP_AFTER_RELEASE], caught_latest_ns,
+             caught_after_release_min_ns, caught_after_release_max_ns, caught_failures);
+  endtask
+
   // resets of clk_fab alone, with transfers in flight
   task automatic run_reset_fab();
     logic [31:0] data;
@@ -3106,6 +3305,7 @@ module oakengates_tb;
     $display("%t  resets on an idle bus %s: %0d cases (%0d with all three resets, %0d with rst_dsp_n and rst_fab_n), %0d clk_fab cycles watched, %0d checks failed, hreadyout low at most %0.0f ns after the last release",
              $realtime, quiet_failures == 0 ? "PASS" : "FAIL", quiet_cases, quiet_power_on, quiet_cases - quiet_power_on,
              quiet_cycles, quiet_failures, quiet_settle_ns);
+    caught_transfer_sweep();
     $display("%t  bus monitor: %0d clk_fab cycles watched, %0d with hresp high", $realtime, bus_cycles,
              bus_error_cycles);
   endtask
