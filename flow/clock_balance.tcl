@@ -235,8 +235,8 @@ proc balance_split_mixed {root_name tag} {
 # Early leaves are padded up to the latest leaf, and a leaf within the tolerance of it gains no
 # pad. A later ECO stage balances with a tolerance, so that only leaves far from the rest gain
 # pads: on build B8's routed database (E22) a balance without one added 330 pads, and one with
-# 0.25 ns added 92.
-proc balance_clocks {{tag eco} {tolerance 0.0}} {
+# 0.25 ns added 92. A cap holds the target within that much of the leaves' middle.
+proc balance_clocks {{tag eco} {tolerance 0.0} {cap inf}} {
   global balance_roots balance_pad_cell balance_pad_delay
   set block [ord::get_db_block]
   set added 0
@@ -298,7 +298,7 @@ proc balance_clocks {{tag eco} {tolerance 0.0}} {
       set leaves [balance_leaves $root]
       set medians [lmap leaf $leaves {balance_median [lindex $leaf 0]}]
       if {$target eq ""} {
-        set target [tcl::mathfunc::max {*}$medians]
+        set target [expr {min([tcl::mathfunc::max {*}$medians], $middle + $cap)}]
       }
       set round_added 0
       foreach leaf $leaves latency $medians {

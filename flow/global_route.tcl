@@ -58,7 +58,12 @@ detailed_placement
 estimate_parasitics -global_routing
 source flow/clock_balance.tcl
 set balance_estimated 1
-balance_clocks route
+# The target stays within 0.3 ns of the leaves' middle. In build B10 the hub branches that cross
+# the table column to the east taps took 0.17 to 0.35 ns more on the global route than on the
+# placement estimate, clk_dsp's leaves spread from 4.58 to 5.32 ns around a middle of 4.78, and
+# padding every leaf up to the latest added 1,634 pads, after which the second route could not
+# clear its overflow. The first ECO stage balances on the extracted wires with no cap.
+balance_clocks route 0.0 0.3
 
 repair_design_free func -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
