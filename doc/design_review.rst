@@ -1016,13 +1016,13 @@ findings:
        phase of ours, and the master's first access to us, accepted in the
        ERROR's first cycle, saw a one-cycle ERROR.
      - critical
-     - Bus ready high clears the record, so the hold's setting stands only
-       while the bus waits. An ERROR whose first cycle meets bus ready high
-       is dropped, and the front end takes the bus as when ready. On a bus
-       where our ready is the bus ready the ERROR is still given, and the
-       interface says so.
-     - reasoning only, as for Y1. The four-state simulation and the bench
-       cover the one-slave power-on.
+     - Mended by the response registers of the next section, which keep no
+       record through a reset with the ``clk_dsp`` hold up, so no ERROR goes
+       to a data phase without a transfer. An ERROR whose first cycle meets
+       bus ready high is still dropped, and the front end takes the bus as
+       when ready.
+     - the one-slave power-on and overlaps by bench run ``reset_fab`` and the
+       four-state simulation; the case with another slave by reasoning only.
    * - Y4
      - An IDLE data phase of ours waits through the reset, against AHB-Lite's
        zero-wait OKAY, and AHB-Lite expects a slave's ready high during the
@@ -1037,10 +1037,10 @@ findings:
        response falls back to OKAY wait states, and a new two-cycle ERROR
        follows the handshake.
      - major
-     - Not changed. The record keeps the transfer, so it still ends with
-       ERROR, but the split ERROR breaks AHB-Lite's two-cycle shape. It needs
-       the first ERROR cycle within one edge of the acknowledged reset.
-     - not covered. No run places an ERROR on that edge.
+     - Mended by the response registers of the next section: an ERROR under
+       way when the registers enter reset keeps its second cycle.
+     - bench run ``reset_fab`` (the ERROR stream, 15 cases entering reset in
+       each ERROR cycle).
    * - Y6
      - A record read waiting at the ``clk_dsp`` end when the ``clk_fab`` hold
        arrives could answer after the handshake, one transfer late.
@@ -1156,7 +1156,7 @@ stands:
      - The design takes the ERROR's second cycle first, and the served mark
        falls with the OKAY. The text states that an ERROR under way keeps its
        second cycle.
-     - the stream-of-errors checks in bench run ``reset_fab_transfer``.
+     - the ERROR stream checks in bench run ``reset_fab``.
    * - Z6
      - At power-on the response registers are undefined for several cycles,
        and a flag that powers up set gives an ERROR in an IDLE data phase
@@ -1218,7 +1218,8 @@ join the table as rows Z9 to Z13:
      - minor
      - The interface now says such a hold leaves the ERROR at the end of the
        handshake, and that the transfer gets exactly one ERROR.
-     - not covered.
+     - bench run ``reset_fab``, with ``rst_dsp_n`` falling after, just before
+       and after the release of ``rst_fab_n``, eight placements each.
    * - Z12
      - The windows (registers in reset, handshake ended) are stated as
        internal events with no cycle bounds from the port edges, so a
