@@ -70,9 +70,15 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.02 -repair_tns 100
 detailed_placement
 step_done "clock balance and repair"
+# The clock stage's pads keep the rule that insert_buffer copied from the net they cut, on nets a
+# few microns long. In build B10, with 626 nets under a rule, 450 of them pads' nets, the second
+# route lifted rules one net at a time with 50 iterations each. The pads' nets stay without it,
+# as the balance's own pads are.
 foreach entry $wide_nets {
   lassign $entry net rule
-  $net setNonDefaultRule $rule
+  if {![regexp {^clock_(leaf_)?pad_} [$net getName]]} {
+    $net setNonDefaultRule $rule
+  }
 }
 # With the balance's pads (846 in build B7) this route left an overflow of 120 edges, 101 of
 # them on met3 and most along table 0's read face, and the detailed router takes that over.
