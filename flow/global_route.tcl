@@ -70,13 +70,15 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.02 -repair_tns 100
 detailed_placement
 step_done "clock balance and repair"
-# The clock stage's pads keep the rule that insert_buffer copied from the net they cut, on nets a
-# few microns long. In build B10, with 626 nets under a rule, 450 of them pads' nets, the second
-# route lifted rules one net at a time with 50 iterations each. The pads' nets stay without it,
-# as the balance's own pads are.
+# Only the trunks get their rule back. The tree builder's own rules (CTS_NDR_*) sat on 626 nets in
+# build B10, 450 of them the clock stage's pads' nets, which insert_buffer gives the rule of the
+# net it cuts. With them, B10's second route spent its 50 iterations and went on lifting rules
+# one net at a time with 50 more each, around the target synthesizers' gated trees, both with
+# and without the pads' rules (runs G16 and G17). The first route has no rule at all and ends
+# without overflow.
 foreach entry $wide_nets {
   lassign $entry net rule
-  if {![regexp {^clock_(leaf_)?pad_} [$net getName]]} {
+  if {[$rule getName] eq "clock_trunk"} {
     $net setNonDefaultRule $rule
   }
 }
