@@ -663,10 +663,9 @@ proc branches {tree} {
   return $found
 }
 
-# A macro tap is one buffer at its pins, whose pads can overshoot by half a pad. On build B9's
-# placement its overshoot set the leaf target, and every clk_dsp register was padded 0.25 ns
-# later, so the targets come from register branches and leaves alone, and a macro tap's pads
-# approach the target from below, as a leaf's do.
+# A macro tap is one buffer at its pins, whose pads can overshoot by half a pad, so the targets
+# come from register branches and leaves alone, and a macro tap's pads approach the target from
+# below, as a leaf's do.
 proc register_branch {tree net} {
   return [expr {[lsearch -exact [dict get $tree macro_taps] $net] < 0}]
 }

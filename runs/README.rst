@@ -1189,3 +1189,124 @@ figure.
      - 558,357 (sign-off cell area)
      - views 387 s, sign-off 2,071 s with own checks beside it (12 threads)
      - build-b9
+   * - C23
+     - B9's placement (``df47d82``), clock stage of ``e794e76`` before its last two changes
+     - clock stage alone: each SRAM macro's clock pins on a tap of their own, sharing hub buffers with register taps; leaf targets 5.316 ns (clk_dsp) and 4.628 ns (clk_smp) against B9's 5.066 and 5.694
+     - -0.22
+     - -0.22
+     - +0.05
+     - -
+     - -
+     - -
+     - about 6 min (4 threads)
+     - build-b10
+   * - C24
+     - as C23
+     - as C23, with branch and leaf targets from register branches alone: 5.316 and 4.621 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - about 6 min (4 threads)
+     - build-b10
+   * - C25
+     - as C23
+     - as C24, with the macro taps grouped last on the hub net: 5.162 and 4.581 ns
+     - -0.21
+     - -0.21
+     - +0.05
+     - -
+     - -
+     - -
+     - about 6 min (4 threads)
+     - build-b10
+   * - C26
+     - as C23, clock stage of ``e794e76``
+     - as C24, with the macro taps in pairs under a macro hub buffer: 5.104 and 4.550 ns
+     - -0.21
+     - -0.21
+     - +0.05
+     - -
+     - -
+     - -
+     - about 6 min (4 threads)
+     - build-b10
+   * - C27
+     - ``e794e76`` (the response registers, macro clock taps), build B10: ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` from an empty build folder
+     - clock stage: leaf targets 4.951 ns (clk_dsp) and 4.536 ns (clk_smp)
+     - +0.04
+     - 0
+     - +0.05
+     - -
+     - -
+     - -
+     - 244 s (10 threads)
+     - build-b10
+   * - G15
+     - as C27
+     - global route, stopped: clk_dsp leaves 4.578 to 5.318 ns, 1,634 balance pads, second route lifting non-default rules one net at a time
+     - -
+     - -
+     - -
+     - over 50 iterations
+     - -
+     - -
+     - stopped after about 35 min
+     - build-b10
+   * - C28
+     - B10's placement, clock stage without clk_dsp macro taps (trial, not kept)
+     - clock stage alone and a global route of it: clk_dsp leaves on the global route up to 5.39 ns, the same tail as G15
+     - +0.05
+     - -
+     - -
+     - -
+     - -
+     - -
+     - about 8 min (12 threads)
+     - build-b10
+   * - G16
+     - as C27, global route of ``39419f3``
+     - global route, stopped: target capped at the middle plus 0.3 ns, 724 pads; second route as in G15
+     - -1.36 (repair start)
+     - -193.7 (repair start)
+     - -
+     - over 50 iterations
+     - -
+     - -
+     - stopped after 14 min
+     - build-b10
+   * - G17
+     - as C27, global route of ``86eef07``
+     - global route, stopped: as G16, the clock stage's pad nets without a rule; second route as in G15
+     - -
+     - -
+     - -
+     - over 50 iterations
+     - -
+     - -
+     - stopped after 13 min
+     - build-b10
+   * - G18
+     - as C27, global route of ``9c29d65``
+     - global route: only the trunks get their rule back for the second route; 6 antenna nets left
+     - -0.62
+     - -8.45
+     - -0.09
+     - 0
+     - -
+     - 2,905,660 with macros
+     - 583 s (12 threads)
+     - build-b10
+   * - D11
+     - as G18
+     - detailed route; 125 antenna nets left to the ECO stages
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations
+     - -
+     - 950 s (12 threads)
+     - build-b10
