@@ -313,13 +313,12 @@ Where requests meet
   hold that first comes after they leave reset leaves the ERROR at the end of
   the handshake. Such a transfer gets exactly one ERROR. A transfer accepted
   during the handshake but before the registers enter reset counts as under
-  way when they do. A
-  write ended this way may have been performed, with the write data then on
-  the bus. An ERROR already under way when the registers enter reset keeps its
-  second cycle, and a transfer whose address phase is still held on the bus
-  when the handshake ends is taken normally. Where the block's ``hreadyout`` is
-  the bus's ``hready``, the bus accepts a transfer during the reset only in an
-  ERROR's second cycle.
+  way when they do. A write ended this way may have been performed, with the
+  write data then on the bus. An ERROR already under way when the registers
+  enter reset keeps its second cycle, and a transfer whose address phase is
+  still held on the bus when the handshake ends is taken normally. Where the
+  block's ``hreadyout`` is the bus's ``hready``, the bus accepts a transfer
+  during the reset only in an ERROR's second cycle.
 - A read of UNDERRUN_COUNT while ``clk_smp`` is in reset may return a mixture
   of the old count and zero.
 - If several accesses are pending, the front end takes them one at a time in

@@ -561,8 +561,9 @@ The reset reaches them at their data inputs, so that a response under way is
 never cut and a caught transfer is still known after the handshake. With the
 ``clk_dsp`` hold up, as at power-on, the front end in reset answers such a
 transfer at once and clears the flag, so the registers are known from the third
-``clk_fab`` cycle in which both holds are seen with the bus idle. Before that,
-at power-on, their values are not defined.
+``clk_fab`` cycle in which the front end is in reset and sees the ``clk_dsp``
+hold, with the bus idle. Before that, at power-on, their values are not
+defined.
 
 Crossings
 ---------
