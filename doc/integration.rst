@@ -165,8 +165,8 @@ held every one of them at the ideal supply when it measured the block's own
 drop. A top that feeds fewer ends leaves more of the drop inside the block than
 was measured.
 
-The limit is 3% a rail over both levels, since the drops add. In F15 the block
-took the figures below at 1.80 V, with the workload's power of 123.8 mW and the
+The limit is 3% a rail over both levels, since the drops add. In F16 the block
+took the figures below at 1.80 V, with the workload's power of 125.4 mW and the
 specification's 5 mW for each record macro and 4 mW for each table macro. The
 rest of the 3% is left for the chip's grid up to the strap ends.
 
@@ -178,11 +178,11 @@ rest of the 3% is left for the chip's grid up to the strap ends.
      - Worst point
      - Left for the top
    * - ``VDD``
-     - 0.41% (7.40 mV)
+     - 0.41% (7.47 mV)
      - ``u_record_store.u_record_b1_2.u_macro`` at (1947.87, 1683.33)
-     - 2.59% (46.6 mV)
+     - 2.59% (46.5 mV)
    * - ``VSS``
-     - 0.39% (6.95 mV)
+     - 0.39% (7.02 mV)
      - the same macro
      - 2.61% (47.0 mV)
 
@@ -203,11 +203,11 @@ Clocks
    * - ``clk_smp``
      - 16.666 ns
      - PLL
-     - 384
+     - 416 register and macro clock pins
    * - ``clk_fab``
      - 20.0 ns
      - fabric, south edge
-     - 99
+     - 101
    * - ``scan_clk``
      - 50.0 ns
      - tester, south edge
@@ -215,9 +215,9 @@ Clocks
 
 The table gives the clock insertion delay from each clock's pin to its
 earliest and latest register or macro clock pin, from our clock report on run
-F15's final database with sign-off's extraction (``make clock-report``, with
-``CORNERS=typical`` for the tt column). F15 is the sign-off run of build B9
-after its third ECO stage (run record build-b9).
+F16's final database with sign-off's extraction (``make clock-report``, with
+``CORNERS=typical`` for the tt column). F16 is the sign-off run of build B10
+(run record build-b10).
 
 .. list-table::
    :header-rows: 1
@@ -229,39 +229,39 @@ after its third ECO stage (run record build-b9).
      - ff (ns)
    * - ``clk_dsp``
      - func
-     - 4.913 to 5.189
-     - 2.726 to 2.909
-     - 1.804 to 1.939
+     - 4.846 to 5.209
+     - 2.707 to 2.898
+     - 1.774 to 1.927
    * - ``clk_dsp``
      - capture
-     - 5.589 to 5.864
-     - 3.063 to 3.246
-     - 2.015 to 2.151
+     - 5.490 to 5.853
+     - 3.028 to 3.218
+     - 1.976 to 2.130
    * - ``clk_smp``
      - func
-     - 5.523 to 5.732
-     - 3.061 to 3.203
-     - 2.003 to 2.122
+     - 4.486 to 4.683
+     - 2.493 to 2.620
+     - 1.629 to 1.725
    * - ``clk_smp``
      - capture
-     - 6.090 to 6.299
-     - 3.349 to 3.492
-     - 2.184 to 2.304
+     - 5.062 to 5.259
+     - 2.786 to 2.914
+     - 1.812 to 1.908
    * - ``clk_fab``
      - func
-     - 2.869 to 3.063
-     - 1.589 to 1.677
-     - 1.056 to 1.101
+     - 3.180 to 3.372
+     - 1.773 to 1.855
+     - 1.165 to 1.218
    * - ``scan_clk``
      - shift, every register
-     - 7.955 to 8.286
-     - 4.403 to 4.639
-     - 2.901 to 3.077
+     - 7.952 to 8.315
+     - 4.420 to 4.611
+     - 2.872 to 3.026
    * - ``scan_clk``
      - capture, ``clk_fab`` domain
-     - 8.061 to 8.255
-     - 4.550 to 4.639
-     - 3.032 to 3.077
+     - 7.952 to 8.144
+     - 4.503 to 4.585
+     - 2.969 to 3.022
 
 The specification asks at most 3.5 ns of insertion on the PLL clocks, which
 is met at tt and ff and missed at ss (see Open items). Capture adds about
@@ -269,8 +269,8 @@ is met at tt and ff and missed at ss (see Open items). Capture adds about
 The controllers' own flops hang on the PLL wire ahead of the mode mux and are
 reached in 0.271 ns at ss, 0.153 ns at tt and 0.105 ns at ff, in every mode,
 including shift, where the PLLs keep running. Skew is within 0.6 ns in every
-domain at all three corners (at ss 0.275 ns on ``clk_dsp``, 0.209 ns on
-``clk_smp``, 0.194 ns on ``clk_fab`` and 0.331 ns over every register in
+domain at all three corners (at ss 0.363 ns on ``clk_dsp``, 0.197 ns on
+``clk_smp``, 0.193 ns on ``clk_fab`` and 0.363 ns over every register in
 shift).
 The timing models carry their own clock tree figures for each clock
 (``max_clock_tree_path`` and ``min_clock_tree_path``), which the top's tree can
@@ -542,8 +542,8 @@ clipped pulse at either mode change.
 Open items
 ----------
 
-Sign-off run F15 (build B9 after its third ECO stage) ends SIGNOFF PASS, with
-setup (+0.088 ns at ss), hold (+0.047 ns in shift at ff), slew, capacitance,
+Sign-off run F16 (build B10) ends SIGNOFF PASS, with
+setup (+0.162 ns at ss), hold (+0.049 ns in shift at ff), slew, capacitance,
 antennas, DRC, LVS, routing, IR drop, power and equivalence met. The block is
 still not signed off, because our clock report misses the specification's
 insertion delay at ss.
@@ -552,12 +552,12 @@ insertion delay at ss.
    :header-rows: 1
 
    * - Item
-     - Figure in F15
+     - Figure in F16
      - Note
    * - Clock insertion at ss
-     - 5.189 ns (``clk_dsp``) and 5.732 ns (``clk_smp``) in func, 5.864 and
-       6.299 ns in capture, against 3.5 ns
+     - 5.209 ns (``clk_dsp``) and 4.683 ns (``clk_smp``) in func, 5.853 and
+       5.259 ns in capture, against 3.5 ns
      - met at tt and ff
 
-The insertion delays and the IR drop above are F15's. The port budgets and pin
+The insertion delays and the IR drop above are F16's. The port budgets and pin
 timing still come from run F8 on build B4 and are not renewed yet.

@@ -1310,3 +1310,47 @@ figure.
      - -
      - 950 s (12 threads)
      - build-b10
+   * - E29
+     - as G18
+     - first ECO stage: 41 pads removed and 975 added, 35 long routes buffered, 1,121 cells added, 54 resized, 12,311 nets routed again; antenna rounds 119, 13, 0
+     - +0.01 (own extraction, read by E30)
+     - -
+     - -0.01 (own extraction)
+     - -
+     - 0 router violations, 0 antenna nets
+     - -
+     - 1,692 s (12 threads)
+     - build-b10
+   * - E30
+     - as G18
+     - second ECO stage: 5 pads removed and 18 added, 46 cells added, 10 resized, 809 nets routed again; no antenna net
+     - +0.13 (own extraction, read by E31)
+     - -
+     - +0.05 (own extraction)
+     - -
+     - 0 router violations, 0 antenna nets
+     - -
+     - 515 s (12 threads)
+     - build-b10
+   * - E31
+     - as G18
+     - third ECO stage: 2 pads removed, 4 cells added, 1 resized, 132 nets routed again; no antenna net
+     - +0.162 (sign-off, F16)
+     - -
+     - +0.049 (sign-off, F16)
+     - -
+     - 0 router violations, 0 antenna nets
+     - -
+     - 470 s (12 threads)
+     - build-b10
+   * - F16
+     - as G18
+     - sign-off of E31: SIGNOFF PASS (30 passed); our clock report fails on insertion only: every skew met (clk_dsp 0.363 ns), insertion 5.209 (clk_dsp) and 4.683 ns (clk_smp) in func, 5.853 and 5.259 ns in capture at ss
+     - +0.162
+     - 0
+     - +0.049
+     - -
+     - clean; LVS clean; no antenna net; worst slew 1.480 ns
+     - 566,835 (sign-off cell area)
+     - views 311 s, sign-off 1,786 s with own checks beside it (12 threads)
+     - build-b10

@@ -100,3 +100,93 @@ E29 to E31
 E29's balance on D11's extraction read ``clk_dsp`` leaves from 4.539 to 5.238
 ns (middle 4.815 ns), removed 41 pads and added 975 to a target of 5.119 ns,
 and ``clk_smp`` leaves from 4.232 to 5.330 ns, to a target of 4.551 ns.
+Its long routes buffered 35 nets (43 buffers), and the repair added 1,121
+cells and resized 54, from setup -0.82 ns and hold -0.09 ns on D11's
+extraction. It routed 12,311 of 57,244 signal nets again (detailed route
+735 s), and its antenna rounds found 119, 13 and 0 nets over a ratio. 1,692 s.
+
+E30 read setup +0.01 ns and hold -0.01 ns on E29's extraction, removed 5
+pads and added 18, added 46 cells and resized 10, and routed 809 nets again
+(214 s); no antenna net. 515 s. E31 removed 2 pads, added 4 cells, routed 132
+nets again and left no antenna net. 470 s.
+
+F16: sign-off
+-------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in the clone, at
+``9c29d65``, whose flow differs from the stages before the global route only
+in the global-route stage. Views 311 s, sign-off 1,786 s with our own checks
+beside it (514 s). The verdict::
+
+   PASS  slack        66 of 66 items passed
+         setup/func/ss_100C_1v60: 0.16237 ns, gen_target[2].u_target_synth.next_start[0]
+         to gen_target[2].u_target_synth.active_gain[4]
+         hold/shift/ff_n40C_1v95: 0.048534 ns
+   PASS  electrical   28 of 28 items passed
+         slew/func/ss_100C_1v60: 0 pins over; worst
+         u_record_store.u_record_b0_0.u_macro/addr0[3] 1.48 ns (at most 1.5)
+   PASS  bench        18 of 18 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed (100%, control 95%)
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS oakengates: 30 passed; not applicable: frozen, levels, faults, record
+
+``make signoff`` exits 1 because our clock report fails on insertion at ss,
+which stands in ``signoff/pending``. Every other own check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F13 (B8)
+     - F15 (B9)
+     - F16 (B10)
+   * - Setup at ss
+     - -0.045 ns
+     - +0.088 ns
+     - +0.162 ns
+   * - Hold
+     - +0.043 ns
+     - +0.047 ns
+     - +0.049 ns
+   * - Insertion at ss, func (clk_dsp, clk_smp)
+     - 5.066, 4.829 ns
+     - 5.189, 5.732 ns
+     - 5.209, 4.683 ns
+   * - Insertion at ss, capture (clk_dsp, clk_smp)
+     - 5.669, 5.396 ns
+     - 5.864, 6.299 ns
+     - 5.853, 5.259 ns
+   * - Skew at ss (clk_dsp, clk_smp)
+     - 0.271 ns, -
+     - 0.275, 0.209 ns
+     - 0.363, 0.197 ns
+   * - Worst slew at ss
+     - over the limit
+     - 1.413 ns
+     - 1.480 ns
+   * - Power, IR drop
+     - -
+     - 123.8 mW, 0.41%
+     - 125.4 mW, 0.41%
+   * - Cell area (sign-off)
+     - 564,813 um2
+     - 558,357 um2
+     - 566,835 um2
+   * - Placed cells
+     - 63,241
+     - 60,814
+     - 62,516
+
+``clk_smp`` is now 0.15 ns earlier than F13 in func and 0.14 ns in capture.
+``clk_dsp`` is 0.14 ns later than F13 in func and 0.18 ns in capture, and its
+skew grew from 0.275 to 0.363 ns, because the global-route balance now leaves
+the late tail of the east taps to the first ECO stage. The picture of F16's
+routed GDS is ``runs/routed-f16.png``.
+
+Not run or not checked: a ``make signoff`` from an empty folder with the flow
+of ``9c29d65`` in one piece (B10's stages up to the hold stages ran the clock
+stage of ``e794e76``, whose comment alone changed in ``1603e12``, at 10
+threads). The log of the first global route, G15, was overwritten by G16; its
+figures above come from reading it while it ran. The east taps' hub branches
+were not moved or rerouted, so ``clk_dsp`` stays behind F13.
