@@ -459,9 +459,10 @@ included, always complete. The specification gives the details
        clears the FIFO read side and ``read_count`` and waits for a new gate
        rise. The AHB front end answers every transfer with ERROR.
    * - ``rst_fab_n``
-     - the AHB front end returns to idle. A transfer caught in its data phase,
-       or accepted by the bus while the front end is in reset, ends with ERROR
-       once the handshake has ended
+     - the AHB front end returns to idle. A transfer caught in its data phase
+       gets ERROR at once, while the front end is in reset, and one that the
+       bus accepts while it is in reset is taken once the handshake has
+       ended
      - ``clk_dsp`` takes no host request until the handshake ends
 
 At the ports, ``hreadyout`` is low while the AHB front end is in reset or in

@@ -147,8 +147,9 @@ cycle of an ERROR, even in the data phase of an IDLE transfer. This departs
 from AHB-Lite so that a transfer placed on the bus meanwhile waits and is then
 taken normally, where the block's ``hreadyout`` is the bus's ``hready``. A
 transfer that the bus accepts in that time, in an ERROR's second cycle or as
-another slave's data phase ends, ends with ERROR unless the front end has
-already left reset (see Where requests meet).
+another slave's data phase ends, is also taken normally once the handshake has
+ended, except one accepted before the front end's registers enter reset, which
+ends as a caught transfer (see Where requests meet).
 
 Register map
 ~~~~~~~~~~~~
@@ -307,18 +308,24 @@ Where requests meet
   before.
 - A transfer of ours whose data phase is under way when ``rst_fab_n``
   reaches the front end's registers, through its synchronizer and handshake,
-  or whose address phase the bus accepts while they are in reset, ends with
-  the two-cycle ERROR once the handshake has ended. If the ``clk_dsp`` hold is
-  up while the registers are in reset, it gets the ERROR at once instead; a
-  hold that first comes after they leave reset leaves the ERROR at the end of
-  the handshake. Such a transfer gets exactly one ERROR. A transfer accepted
-  during the handshake but before the registers enter reset counts as under
-  way when they do. A write ended this way may have been performed, with the
-  write data then on the bus. An ERROR already under way when the registers
-  enter reset keeps its second cycle, and a transfer whose address phase is
-  still held on the bus when the handshake ends is taken normally. Where the
-  block's ``hreadyout`` is the bus's ``hready``, the bus accepts a transfer
-  during the reset only in an ERROR's second cycle.
+  gets the two-cycle ERROR at once, while the registers are in reset. They
+  enter reset within 10 ``clk_fab`` cycles of the fall at the port, so with a
+  pulse of the minimum length the ERROR has ended before ``rst_fab_n`` rises,
+  and a master that is reset with ``rst_fab_n`` sees no ERROR after the
+  release. A shorter pulse still resets the front end, without that promise.
+  A transfer accepted during the handshake but before the registers enter
+  reset counts as under way when they do. A write ended this way may have been
+  performed with the write data then on the bus. Where the master is reset
+  with ``rst_fab_n``, that can be what the master drives in reset, so the
+  register must be written again after the reset.
+- A transfer whose address phase the bus accepts while the front end's
+  registers are in reset, or after they leave it, is held with wait states and
+  taken normally once the handshake has ended. One that would get ERROR at that
+  moment (a bad access, or any while the ``clk_dsp`` hold is up) gets it at
+  once, and a held transfer gets it as soon as the ``clk_dsp`` hold comes. An
+  ERROR already under way when the registers enter reset keeps its second
+  cycle. Where the block's ``hreadyout`` is the bus's ``hready``, the bus
+  accepts a transfer during the reset only in an ERROR's second cycle.
 - A read of UNDERRUN_COUNT while ``clk_smp`` is in reset may return a mixture
   of the old count and zero.
 - If several accesses are pending, the front end takes them one at a time in

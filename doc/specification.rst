@@ -477,10 +477,10 @@ Resets
 
 Each domain has its own reset port (``rst_dsp_n``, ``rst_smp_n``,
 ``rst_fab_n``), held low for at least 16 cycles of the slowest running clock
-(320 ns). A
-reset's assertion and its release are both synchronized into its own domain, so
-no register sees a reset edge between clock edges and no enable changes inside
-a setup window. The domain's reset controller then runs a handshake with the
+(320 ns). At power-on the three ports must be low together for at least that
+time. A reset's assertion and its release are both synchronized into its own
+domain, so no register sees a reset edge between clock edges and no enable
+changes inside a setup window. The domain's reset controller then runs a handshake with the
 domains it shares crossings with. ``clk_dsp`` shakes hands with both others,
 while ``clk_smp`` and ``clk_fab`` share no crossing and shake hands only with
 ``clk_dsp``:
@@ -541,29 +541,30 @@ directly, so the tester controls reset.
        first word. ``clk_fab``: the AHB front end answers every transfer with
        ERROR
    * - ``rst_fab_n``
-     - the AHB front end returns to idle. A transfer caught in its data phase,
-       or accepted by the bus while the front end is in reset, ends with ERROR
-       once the handshake has ended (at once if the ``clk_dsp`` hold is up),
-       and an ERROR under way keeps its second cycle
+     - the AHB front end returns to idle. A transfer caught in its data phase
+       gets ERROR at once when the front end's registers enter reset, a
+       transfer accepted by the bus while they are in reset is taken normally
+       once the handshake has ended (with ERROR at once if it is a bad access
+       or when the ``clk_dsp`` hold comes), and an ERROR under way keeps its
+       second cycle
      - ``clk_dsp``: the host request end drops any access it has taken and takes
        no request until the handshake ends
 
-While the AHB front end is in reset, and until its handshake has ended,
-``hreadyout`` is low except in an ERROR's second cycle. Where the block's
+From the start of the AHB front end's reset handshake until the handshake has
+ended, ``hreadyout`` is low except in an ERROR's second cycle. Where the block's
 ``hreadyout`` is the bus's ``hready``, a transfer placed on the bus in the first
 cycle after ``rst_fab_n`` rises therefore waits and is then taken normally. A
 transfer while ``clk_dsp`` is in reset or in its handshake is answered ERROR,
 and the first one after that handshake has ended is answered normally.
 
-The front end's response registers (``hreadyout``, ``hresp`` and two flags that
-mark an ERROR's first cycle and an unanswered data phase of ours) have no reset.
-The reset reaches them at their data inputs, so that a response under way is
-never cut and a caught transfer is still known after the handshake. With the
-``clk_dsp`` hold up, as at power-on, the front end in reset answers such a
-transfer at once and clears the flag, so the registers are known from the third
-``clk_fab`` cycle in which the front end is in reset and sees the ``clk_dsp``
-hold, with the bus idle. Before that, at power-on, their values are not
-defined.
+The front end's response registers (``hreadyout``, ``hresp`` and three flags
+that mark an ERROR's first cycle, an unanswered data phase of ours and a
+transfer accepted while the front end is in reset) have no reset. The reset
+reaches them at their data inputs, so that a response under way is never cut
+and a transfer accepted in reset is still known after the handshake. The
+registers are known from the third ``clk_fab`` cycle in which the front end is
+in reset and sees the ``clk_dsp`` hold, with the bus idle, as at power-on.
+Before that, at power-on, their values are not defined.
 
 Crossings
 ---------

@@ -91,22 +91,25 @@ module ahb_front_end
   assign accepted = size_ok && (hwrite ? writable : readable) && !dsp_hold;
 
   // bus response under reset
-  // hreadyout, hresp and the two flags below have no reset. Our reset reaches
+  // hreadyout, hresp and the three flags below have no reset. Our reset reaches
   // them at their data inputs, so that a response under way is never cut: in
   // reset an ERROR's first cycle still gets its second. serving marks a data
-  // phase of ours that has not been answered, including one the bus accepts
-  // while we are in reset. Alone, our reset leaves it for the ERROR after the
-  // handshake, so that a transfer held on the bus behind it is then taken
-  // normally. With the clk_dsp hold up, every transfer gets ERROR anyway, so we
-  // answer it at once and clear the flag. All three resets overlap at power-on,
-  // which gives both flags and both outputs a known value within three cycles.
+  // phase of ours that has not been answered. When our registers enter reset
+  // it gets the ERROR at once, while a master that shares our reset is still in
+  // reset itself, so no ERROR is left for after the release. held marks a good
+  // transfer that the bus accepts while we are in reset. Its address and write
+  // flag are loaded as usual, and it is taken normally once the handshake has
+  // ended. A bad one, or any with the clk_dsp hold up, gets ERROR at once. All
+  // three resets overlap at power-on, which gives the flags and both outputs a
+  // known value within three cycles.
   logic first_shown;
   logic serving;
+  logic held;
   logic second_due;
   logic owed;
 
   assign second_due = first_shown && !hready;
-  assign owed = !second_due && (address_phase || serving);
+  assign owed = !second_due && (serving || (held && dsp_hold) || (address_phase && !accepted));
 
   // transfer sequence
   logic can_raise;
@@ -125,11 +128,10 @@ module ahb_front_end
     case (state)
       // We show wait states until our own handshake has ended, so that a
       // transfer placed on the bus meanwhile is held and then taken normally. A
-      // data phase of ours left open by our reset ends with ERROR once the
-      // handshake ends. The second cycle follows any ERROR's first, including
-      // one begun in reset. An ERROR's first cycle that meets bus ready high was
-      // not for the bus's data phase, so we drop it and take the bus as when
-      // ready.
+      // transfer that the bus accepted while we were in reset is started here.
+      // The second cycle follows any ERROR's first, including one begun in
+      // reset. An ERROR's first cycle that meets bus ready high was not for the
+      // bus's data phase, so we drop it and take the bus as when ready.
       STATE_READY, STATE_ERROR: begin
         state_next = STATE_READY;
         if (second_due) begin
@@ -137,12 +139,9 @@ module ahb_front_end
         end else begin
           ready_next = !crossing_hold;
           error_next = 1'b0;
-          if (serving) begin
+          if (held) begin
             ready_next = 1'b0;
-            if (!crossing_hold) begin
-              error_next = 1'b1;
-              state_next = STATE_ERROR;
-            end
+            state_next = STATE_WAIT;
           end else if (address_phase) begin
             ready_next = 1'b0;
             if (!accepted) begin
@@ -211,17 +210,14 @@ module ahb_front_end
       hreadyout <= ready_next;
       hresp <= error_next;
       first_shown <= error_next && !ready_next;
-      serving <= state_next != STATE_ERROR && !ready_next && (state_next != STATE_READY || serving);
-    end else if (dsp_hold) begin
+      serving <= state_next == STATE_WAIT || state_next == STATE_REQUEST;
+      held <= held && state_next == STATE_READY;
+    end else begin
       hreadyout <= second_due;
       hresp <= second_due || owed;
       first_shown <= owed;
       serving <= 1'b0;
-    end else begin
-      hreadyout <= second_due;
-      hresp <= second_due;
-      first_shown <= 1'b0;
-      serving <= serving || address_phase;
+      held <= !dsp_hold && (held || (address_phase && accepted));
     end
   end
 
