@@ -826,14 +826,18 @@ one trunk for each of ``clk_dsp``, ``clk_smp`` and ``clk_fab``:
   registers and macro clock pins, where a bin of fewer than 24 sinks joins the
   nearest larger one;
 * a gate tap beside each group of up to eight clock gates of a bin, which
-  drives the gates directly. Every gate is an sdlclkp_4, so that a gated
-  branch is one gate deeper than an ungated one and no more.
+  drives the gates directly. A bin's gates are halved across their wider
+  spread until each group has at most eight, so that a gate tap drives near
+  neighbours. Every gate is an sdlclkp_4, so that a gated branch is one gate
+  deeper than an ungated one and no more.
 
-A clock gate with more than 200 registers is cloned first. Its registers are
-halved across their wider spread until each part has at most 200, and each
+A clock gate with more than 120 registers is cloned first. Its registers are
+halved across their wider spread until each part has at most 120, and each
 part gets its own gate on the same enable and test enable, placed at the part's
-centroid. The estimator's datapath gate (1,678 registers) becomes 16 gates of
-about 105, and each target's accumulator gate (315) becomes two.
+centroid. The estimator's datapath gate (1,735 registers) becomes 16 gates of
+about 108, and each target's accumulator gate (319) becomes four. With parts of
+up to 200, a target's two parts wrapped round the middle table macro, and one
+part's tree set the latest ``clk_dsp`` leaf, 0.3 ns after the rest.
 
 The trunk nets, from the controller's mux to the hub, carry a double-width,
 double-spacing rule on met3 and met4. The hub's branches to the taps do not,

@@ -5,7 +5,7 @@ set trunk_span 2000.0
 set tap_size 600.0
 set min_tap_sinks 24
 set gates_per_tap 8
-set gate_limit 200
+set gate_limit 120
 
 proc microns {value} { return [ord::dbu_to_microns $value] }
 
@@ -29,12 +29,6 @@ proc iterm_location {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {[microns [$box xMin]] + [microns [$box getDX]] / 2}] \
     [expr {[microns [$box yMin]] + [microns [$box getDY]] / 2}]]
-}
-
-proc compare_location {first second} {
-  lassign [iterm_location $first] first_x first_y
-  lassign [iterm_location $second] second_x second_y
-  return [expr {$first_x + $first_y < $second_x + $second_y ? -1 : ($first_x + $first_y > $second_x + $second_y)}]
 }
 
 proc median {values} {
@@ -120,7 +114,11 @@ proc split_sinks {iterms limit} {
 # gate clones
 # A gate with more than gate_limit registers gets a clone for each further part of them, on
 # the same enable and test enable, so that no gated tree is deeper than a tap's. The
-# estimator's datapath gate alone had 1,678 registers and set every clk_dsp branch.
+# estimator's datapath gate alone had 1,678 registers and set every clk_dsp branch. With a
+# limit of 200, a target synthesizer's 319 registers made two parts that wrapped round the
+# middle table macro, and one part's four-level tree was clk_dsp's latest leaf in build B10,
+# 0.3 ns after the rest, which every other leaf was then padded up to. At 120 each synthesizer
+# gets four compact parts.
 proc clone_gate {clock_pin} {
   global block gate_limit
   set gate [$clock_pin getInst]
@@ -315,15 +313,17 @@ proc build_trunk {domain root_inst_name} {
   # taps
   # Each tap sits at the centroid of its bin and each gate tap beside its gates. The hub is a
   # row of buffers at the trunk's end, each driving two taps in one direction, since one
-  # buffer for every tap met 1.25 pF and gave a 1.8 ns slew.
+  # buffer for every tap met 1.25 pF and gave a 1.8 ns slew. A bin's gates are split in halves
+  # across their wider spread, as a gate's registers are, so that each gate tap drives near
+  # neighbours. Taken eight at a time in diagonal order, one tap of build B10 drove gates over
+  # 650 by 460 um, at a 0.5 ns slew.
   set heads {}
   foreach members [bin_sinks $ungated $min_tap_sinks] {
     lappend heads [list tap $members]
   }
   foreach members [bin_sinks $gates 1] {
-    set members [lsort -command compare_location $members]
-    for {set first 0} {$first < [llength $members]} {incr first $gates_per_tap} {
-      lappend heads [list gate_tap [lrange $members $first [expr {$first + $gates_per_tap - 1}]]]
+    foreach part [split_sinks $members $gates_per_tap] {
+      lappend heads [list gate_tap $part]
     }
   }
   dict for {macro members} $macro_pins {
