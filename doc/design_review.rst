@@ -1237,3 +1237,100 @@ join the table as rows Z9 to Z13:
        load every register through the chains.
      - not covered. The four-state simulation runs with ``test_mode`` low.
 
+
+Review of the caught transfer's ERROR in reset
+----------------------------------------------
+
+A master that is reset with ``rst_fab_n`` forgets the transfer that the reset
+catches, so the ERROR that the front end gave it after the handshake fell on a
+data phase with no transfer. The plan now gives that ERROR at once, while the
+front end's registers are in reset, and holds a transfer that the bus accepts
+while they are in reset until the handshake has ended, with a third flag
+without reset. The resets section and the interface were reviewed with only the
+requirements and the changed text, by working concrete cases through it. The
+findings, with their state for the text as it now stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - If the front end's registers never saw the ``clk_dsp`` hold at
+       power-on (``rst_dsp_n`` released before ``rst_fab_n`` was asserted), a
+       held flag that powered up set would be taken after the release as a
+       transfer with an undefined address.
+     - major
+     - The specification now requires the three ports to be low together at
+       power-on for at least the minimum reset time. Every clock must already
+       run while any reset is asserted.
+     - the four-state simulation (``make check-fourstate``), which starts
+       with every register unknown and all three resets low together.
+   * - Q2
+     - A transfer accepted in the handshake before the registers enter reset
+       was taken normally by the AHB-Lite section and ended with ERROR by the
+       bullet under Where requests meet. The specification began the low
+       ``hreadyout`` only with the reset.
+     - major
+     - The AHB-Lite section now says such a transfer ends as a caught one, and
+       the specification starts the low ``hreadyout`` with the handshake.
+       Holding such a transfer as well, as proposed, is not done, because the
+       front end does not mark a transfer by when it was accepted.
+     - partly, by the ERROR stream of bench run ``reset_fab``, whose reads
+       are taken in every cycle around the entry.
+   * - Q3
+     - The promise to a master reset with ``rst_fab_n`` rested on a delay
+       from the port's fall to the registers' entry that the text did not
+       give, so a testbench could not place it.
+     - major
+     - The interface now bounds the entry at 10 ``clk_fab`` cycles after the
+       fall, so the ERROR ends within a pulse of the minimum length, and says
+       that a shorter pulse has no such promise.
+     - bench runs ``reset_fab_transfer`` (with the master running on and
+       with it reset with the block) and ``reset_fab``, which require the ERROR to start within 11 edges of the
+       fall (the latest seen was 188 ns) at nominal clocks. Shorter pulses are
+       not run.
+   * - Q4
+     - ``hreadyout`` stays low through the handshake and the reset, in IDLE
+       data phases too, and the caught transfer's ERROR shows ``hreadyout``
+       low in reset. Where ``rst_fab_n`` is also the bus's HRESETn, AHB
+       expects a slave to hold HREADYOUT high in reset.
+     - major
+     - Not changed, as for rows Y4, Z1 and Z9. The wait stays a stated
+       departure from AHB-Lite.
+     - bench run ``reset_fab``, which measures the wait.
+   * - Q5
+     - A held transfer whose ``clk_dsp`` hold comes after the registers leave
+       reset but before the handshake ends had no stated moment for its
+       ERROR.
+     - minor
+     - The interface now says that a held transfer gets the ERROR as soon as
+       the ``clk_dsp`` hold comes.
+     - bench run ``reset_fab``, with ``rst_dsp_n`` falling after the release
+       and a read waiting behind the caught transfer.
+   * - Q6
+     - A master reset with ``rst_fab_n`` may drive its reset value on
+       ``hwdata`` while its caught write is still being taken, so the block
+       can store data that the master never wrote.
+     - minor
+     - The interface now says so, and that the register must then be written
+       again after the reset.
+     - bench run ``reset_fab_transfer``, whose cases with the master reset
+       with the block accept the old word, the new word or zero for such a
+       write.
+
+The bench checks for this change were written from the documents by an author
+other than the RTL's. On the RTL before the change they fail 196 checks of
+bench run ``reset_fab_transfer`` with the master running on, 88 more in its 72
+cases with the master reset with the block (counted when those cases were a
+run of their own, since the bench stops a run at 100 failures), and 50 in
+``reset_fab``. They pass on the changed RTL. Their known weaknesses: cycle
+boundaries are taken from the nominal ``clk_fab`` period, the entry bound is
+checked with one cycle of slack, only 20 of the 72 cases with the master reset
+with the block reach the registers' reset with the transfer still waiting, the OKAY outcome of a read waiting behind a caught
+transfer with ``rst_dsp_n`` after the release is never reached, and no pulse
+shorter than the minimum is run.

@@ -2728,6 +2728,9 @@ module oakengates_tb;
   int         stream_answered = 0;
   int         stream_errors = 0;
   int         stream_okays = 0;
+  int         stream_in_reset = 0;
+  realtime    stream_read_edges [$];
+  bit         stream_read_at_once [$];
 
   always @(posedge clk_fab)
     if (edge_logging)
@@ -2750,6 +2753,20 @@ module oakengates_tb;
         return dsp_edges[i];
     return -1.0;
   endfunction
+
+  function automatic realtime fab_edge_count_after(realtime moment, int count);
+    realtime found;
+    found = moment;
+    for (int n = 0; n < count && found >= 0.0; n++)
+      found = fab_edge_after(found);
+    return found;
+  endfunction
+
+  // shortest rst_fab_n pulse, and clk_fab cycles from its fall to reset entry
+  // A caught transfer's ERROR follows entry at once, so its first cycle opens by
+  // the edge after the bound.
+  localparam real RESET_MIN_NS = 320.0;
+  localparam int  ENTRY_BOUND_CYCLES = 10;
 
   // clk_fab edge at which the front end's registers enter reset
   // No port shows it, so we follow the fall of rst_fab_n through the two-stage
@@ -2806,11 +2823,15 @@ module oakengates_tb;
     bit          timer_started;
     int          taken_here;
     int          answered_here;
+    int          in_reset_here;
     logic [15:0] address;
     bus_cycle_t  shown;
+    realtime     entered;
 
     bus_acquire();
     stream_cycles.delete();
+    stream_read_edges.delete();
+    stream_read_at_once.delete();
     fab_edges.delete();
     dsp_edges.delete();
     edge_logging = 1'b1;
@@ -2834,6 +2855,8 @@ module oakengates_tb;
         error_first = 1'b0;
         hsel = 1'b0;
         htrans = 2'b00;
+        stream_read_edges.push_back(fab_edges[fab_edges.size() - 1]);
+        stream_read_at_once.push_back(hresp && !hreadyout);
       end
 
       // response
@@ -2920,6 +2943,31 @@ module oakengates_tb;
     edge_logging = 1'b0;
     bus_busy = 1'b0;
     expect_equal($sformatf("reads answered of %0d taken, %s", taken_here, name), answered_here, taken_here);
+
+    // reads taken while the front end is in reset, answered at once
+    // Back to back, each read is taken in the second cycle of the ERROR before it,
+    // so the stream goes on through the reset.
+    entered = fab_edge_count_after(stream_fall_time, ENTRY_BOUND_CYCLES);
+    checks++;
+    if (entered < 0.0)
+      fail($sformatf("no clk_fab edges logged after rst_fab_n fell, %s", name));
+    in_reset_here = 0;
+    foreach (stream_read_edges[i]) begin
+      if (entered >= 0.0 && stream_read_edges[i] > entered && stream_read_edges[i] < stream_release_time) begin
+        in_reset_here++;
+        checks++;
+        if (!stream_read_at_once[i])
+          fail($sformatf("read taken at %t while the front end was in reset, %0.0f ns before rst_fab_n rose, has no ERROR in its first cycle, %s",
+                         stream_read_edges[i], stream_release_time - stream_read_edges[i], name));
+      end
+    end
+    if (!idle_after_first && entered >= 0.0 && entered + 4.0 * FAB_PERIOD_NS < stream_release_time) begin
+      checks++;
+      if (in_reset_here == 0)
+        fail($sformatf("no read taken while the front end was in reset, from %0.0f ns after rst_fab_n fell to its release, %s",
+                       entered - stream_fall_time, name));
+    end
+    stream_in_reset += in_reset_here;
     stream_taken += taken_here;
     stream_answered += answered_here;
   endtask
@@ -2973,9 +3021,9 @@ module oakengates_tb;
         end
       end
     end
-    $display("%t  ERROR stream across rst_fab_n %s: %0d cases, %0d reads taken, %0d answered (%0d ERROR, %0d OKAY), %0d checks failed",
+    $display("%t  ERROR stream across rst_fab_n %s: %0d cases, %0d reads taken, %0d answered (%0d ERROR, %0d OKAY), %0d taken while the front end was in reset, %0d checks failed",
              $realtime, failures == 0 ? "PASS" : "FAIL", index, stream_taken, stream_answered, stream_errors,
-             stream_okays, failures);
+             stream_okays, stream_in_reset, failures);
     $display("%t  reset entered back to back: %0d in the first ERROR cycle, %0d in the second, %0d elsewhere; with IDLE after the first: %0d, %0d, %0d while the read waited",
              $realtime, entries[0][ENTRY_FIRST], entries[0][ENTRY_SECOND], entries[0][ENTRY_WAITING],
              entries[1][ENTRY_FIRST], entries[1][ENTRY_SECOND], entries[1][ENTRY_WAITING]);
@@ -2984,7 +3032,8 @@ module oakengates_tb;
   // a transfer caught by rst_fab_n, with rst_dsp_n around it
   // rst_fab_n is held for 2 us, so that an ERROR given at once in reset and one
   // given at the end of the handshake lie far apart. Moments are in ns from the
-  // edge that takes the transfer's address phase.
+  // edge that takes the transfer's address phase. A read of ID placed behind the
+  // caught transfer waits on the bus until the second cycle of its ERROR.
   localparam real CAUGHT_HOLD_NS = 2000.0;
   localparam int  DSP_AFTER = 0;
   localparam int  DSP_BEFORE = 1;
@@ -2994,11 +3043,12 @@ module oakengates_tb;
   int  caught_waiting [3] = '{0, 0, 0};
   int  caught_failures = 0;
   real caught_latest_ns = 0.0;
-  real caught_after_release_min_ns = 1.0e9;
-  real caught_after_release_max_ns = 0.0;
+  int  held_cases [3] = '{0, 0, 0};
+  int  held_okay [3] = '{0, 0, 0};
+  real held_latest_ns = 0.0;
 
-  task automatic caught_transfer(int order, bit write, real fab_fall_ns, real dsp_fall_ns, real dsp_low_ns,
-                                 string name);
+  task automatic caught_transfer(int order, bit write, bit behind, real fab_fall_ns, real dsp_fall_ns,
+                                 real dsp_low_ns, string name);
     logic [15:0] address;
     logic [31:0] wdata;
     logic [15:0] spare_delay;
@@ -3015,9 +3065,18 @@ module oakengates_tb;
     bit          in_data;
     bit          error_first;
     int          error_cycles;
+    int          caught_error_cycles;
     int          errors_before;
     int          waits;
     response_t   response;
+    bit          held_waiting;
+    bit          held_taken;
+    bit          held_in_data;
+    bit          held_error_first;
+    int          held_error_cycles;
+    realtime     held_answered;
+    response_t   held_response;
+    logic [31:0] held_data;
 
     errors_before = errors;
     spare_delay = delay_address(num_targets - 1);
@@ -3063,23 +3122,44 @@ module oakengates_tb;
       end
     join_none
 
-    // data phase, and every cycle until the handshakes have ended
+    // data phase, with the held read's address phase behind it
     @(negedge clk_fab);
-    hsel = 1'b0;
-    htrans = 2'b00;
+    hsel = behind;
+    htrans = behind ? 2'b10 : 2'b00;
+    if (behind)
+      haddr = ID;
     hwrite = 1'b0;
     hwdata = write ? wdata : 32'h0000_0000;
     in_data = 1'b1;
     error_first = 1'b0;
     error_cycles = 0;
+    caught_error_cycles = 0;
     first_seen = 0.0;
     answered = 0.0;
     answered_low = 1'b0;
     response = RESP_HANG;
+    held_waiting = behind;
+    held_taken = 1'b0;
+    held_in_data = 1'b0;
+    held_error_first = 1'b0;
+    held_error_cycles = 0;
+    held_answered = 0.0;
+    held_response = RESP_HANG;
+    held_data = 32'h0000_0000;
+
+    // every cycle until the handshakes have ended
     while ($realtime < last_release + QUIET_BOUND_NS) begin
+      if (held_taken) begin
+        held_taken = 1'b0;
+        held_in_data = 1'b1;
+        hsel = 1'b0;
+        htrans = 2'b00;
+      end
       if (hresp)
         error_cycles++;
       if (in_data && hreadyout) begin
+        if (hresp)
+          caught_error_cycles++;
         in_data = 1'b0;
         response = hresp ? RESP_ERROR : RESP_OKAY;
         answered = $realtime;
@@ -3087,12 +3167,35 @@ module oakengates_tb;
         if (hresp && !error_first)
           fail($sformatf("%s ends ERROR without its first cycle", name));
       end else if (in_data) begin
+        if (hresp)
+          caught_error_cycles++;
         if (error_first)
           fail($sformatf("%s has hreadyout low in the second cycle of its ERROR", name));
         if (hresp && !error_first)
           first_seen = $realtime;
         error_first = hresp;
+      end else if (held_in_data) begin
+        if (hresp)
+          held_error_cycles++;
+        if (hreadyout) begin
+          held_in_data = 1'b0;
+          held_response = hresp ? RESP_ERROR : RESP_OKAY;
+          held_answered = $realtime;
+          held_data = hrdata;
+          if (hresp && !held_error_first)
+            fail($sformatf("read of ID held behind the %s ends ERROR without its first cycle", name));
+          if (!hresp && held_error_first)
+            fail($sformatf("read of ID held behind the %s ends OKAY after a first ERROR cycle", name));
+        end else begin
+          if (held_error_first)
+            fail($sformatf("read of ID held behind the %s has hreadyout low in the second cycle of its ERROR",
+                           name));
+          held_error_first = hresp;
+        end
       end
+      held_taken = held_waiting && hreadyout;
+      if (held_taken)
+        held_waiting = 1'b0;
       @(negedge clk_fab);
     end
     for (int n = 0; n < 10; n++) begin
@@ -3103,28 +3206,25 @@ module oakengates_tb;
       @(negedge clk_fab);
     end
     edge_logging = 1'b0;
+    hsel = 1'b0;
+    htrans = 2'b00;
     hwdata = 32'h0000_0000;
     bus_busy = 1'b0;
 
-    // one ERROR, at once in reset or at the end of the handshake
+    // one ERROR, at once in reset
     checks++;
     if (response != RESP_ERROR) begin
       fail($sformatf("%s answered %s, expected ERROR", name, response.name()));
-    end else if (order == DSP_AFTER_RELEASE) begin
-      checks++;
-      if (first_seen < fab_rise)
-        fail($sformatf("%s, answered ERROR %0.0f ns after rst_fab_n fell and before its release, expected at the end of the handshake",
-                       name, first_seen - fab_fall));
-      if (answered - fab_rise < caught_after_release_min_ns)
-        caught_after_release_min_ns = answered - fab_rise;
-      if (answered - fab_rise > caught_after_release_max_ns)
-        caught_after_release_max_ns = answered - fab_rise;
     end else begin
       checks++;
       when = answered_low ? "while it was low" : "after its release";
       if (!answered_low || answered > fab_rise - CAUGHT_HOLD_NS / 2.0)
         fail($sformatf("%s, answered ERROR %0.0f ns after rst_fab_n fell and %s, expected while it was low and well before its release",
                        name, answered - fab_fall, when));
+      checks++;
+      if (first_seen - FAB_PERIOD_NS / 2.0 > fab_edge_count_after(fab_fall, ENTRY_BOUND_CYCLES + 1))
+        fail($sformatf("%s, ERROR began %0.0f ns after rst_fab_n fell, expected within %0d clk_fab cycles", name,
+                       first_seen - FAB_PERIOD_NS / 2.0 - fab_fall, ENTRY_BOUND_CYCLES + 1));
       if (answered - fab_fall > caught_latest_ns)
         caught_latest_ns = answered - fab_fall;
 
@@ -3132,7 +3232,37 @@ module oakengates_tb;
       if (first_seen > reset_entry_edge(fab_fall) + FAB_PERIOD_NS / 2.0)
         caught_waiting[order]++;
     end
-    expect_equal($sformatf("clk_fab cycles with hresp high, %s", name), error_cycles, 2);
+    expect_equal($sformatf("clk_fab cycles with hresp high in the data phase, %s", name), caught_error_cycles, 2);
+
+    // the read held behind it
+    // With the clk_dsp hold up while the front end is in reset, it gets ERROR at
+    // once. Otherwise it is taken once the handshake has ended, and a clk_dsp
+    // hold that comes while it waits ends it with ERROR.
+    if (behind) begin
+      held_cases[order]++;
+      checks++;
+      if (held_response == RESP_HANG) begin
+        fail($sformatf("read of ID held behind the %s did not end", name));
+      end else if (order == DSP_AFTER_RELEASE) begin
+        if (held_answered < fab_rise)
+          fail($sformatf("read of ID held behind the %s answered %s %0.0f ns before rst_fab_n rose, expected once the handshake had ended",
+                         name, held_response.name(), fab_rise - held_answered));
+        if (held_response == RESP_OKAY) begin
+          held_okay[order]++;
+          expect_equal($sformatf("ID held behind the %s", name), held_data, id_value);
+        end
+      end else begin
+        if (held_response != RESP_ERROR || held_answered >= fab_rise)
+          fail($sformatf("read of ID held behind the %s answered %s %0.0f ns after rst_fab_n fell, expected ERROR while it was low",
+                         name, held_response.name(), held_answered - fab_fall));
+        if (held_answered - fab_fall > held_latest_ns)
+          held_latest_ns = held_answered - fab_fall;
+      end
+      expect_equal($sformatf("clk_fab cycles with hresp high for the read held behind the %s", name),
+                   held_error_cycles, held_response == RESP_ERROR ? 2 : 0);
+    end
+    expect_equal($sformatf("clk_fab cycles with hresp high, %s", name), error_cycles,
+                 caught_error_cycles + held_error_cycles);
 
     // normal accesses once both handshakes have ended
     expect_register(ID, id_value, $sformatf("ID after %s", name));
@@ -3170,13 +3300,16 @@ module oakengates_tb;
         else
           name = $sformatf("%s with rst_fab_n %0.1f ns into its data phase and rst_dsp_n %0.1f ns %s it", kind,
                            fab_fall, dsp_fall > fab_fall ? dsp_fall - fab_fall : fab_fall - dsp_fall, side);
-        caught_transfer(order, k % 2 == 1, fab_fall, dsp_fall, dsp_low, name);
+        caught_transfer(order, k % 2 == 1, k >= 4, fab_fall, dsp_fall, dsp_low, name);
       end
     end
-    $display("%t  transfer caught by rst_fab_n %s: rst_dsp_n after it %0d cases (%0d still waiting when the front end entered reset), just before it %0d (%0d still waiting), after its release %0d; ERROR at most %0.0f ns after rst_fab_n fell, or %0.0f to %0.0f ns after it rose; %0d checks failed",
+    $display("%t  transfer caught by rst_fab_n %s: rst_dsp_n after it %0d cases (%0d still waiting when the front end entered reset), just before it %0d (%0d still waiting), after its release %0d (%0d still waiting); ERROR at most %0d ns after rst_fab_n fell; %0d checks failed",
              $realtime, caught_failures == 0 ? "PASS" : "FAIL", caught_cases[DSP_AFTER], caught_waiting[DSP_AFTER],
-             caught_cases[DSP_BEFORE], caught_waiting[DSP_BEFORE], caught_cases[DSP_AFTER_RELEASE], caught_latest_ns,
-             caught_after_release_min_ns, caught_after_release_max_ns, caught_failures);
+             caught_cases[DSP_BEFORE], caught_waiting[DSP_BEFORE], caught_cases[DSP_AFTER_RELEASE],
+             caught_waiting[DSP_AFTER_RELEASE], int'(caught_latest_ns), caught_failures);
+    $display("%t  read of ID held behind it: %0d cases with rst_dsp_n around the reset, ERROR at most %0d ns after rst_fab_n fell; %0d with rst_dsp_n after the release, %0d OKAY",
+             $realtime, held_cases[DSP_AFTER] + held_cases[DSP_BEFORE], int'(held_latest_ns),
+             held_cases[DSP_AFTER_RELEASE], held_okay[DSP_AFTER_RELEASE]);
   endtask
 
   // resets of clk_fab alone, with transfers in flight
@@ -3417,11 +3550,17 @@ module oakengates_tb;
     bit          write;
     logic [15:0] address;
     logic [31:0] wdata;
+    logic [2:0]  size;
+    bit          bad;
     string       register;
     string       name;
     logic [31:0] rdata;
     response_t   response;
     int          waits;
+    int          error_cycles;
+    realtime     placed;
+    realtime     taken;
+    realtime     answered;
   } fab_transfer_t;
 
   localparam int LEAD = 0;
@@ -3433,6 +3572,8 @@ module oakengates_tb;
   real           fab_hold_ns = 0.0;
   bit            fab_fell = 1'b0;
   bit            fab_released = 1'b0;
+  realtime       fab_fall_time = 0.0;
+  realtime       fab_release_time = 0.0;
 
   // register contents that the responses imply
   // A write answered ERROR may or may not have been performed, so its address
@@ -3462,11 +3603,13 @@ module oakengates_tb;
   endtask
 
   function automatic void set_transfer(int slot, bit write, logic [15:0] address, logic [31:0] wdata,
-                                       string register);
+                                       string register, logic [2:0] size = 3'd2, bit bad = 1'b0);
     fab_transfers[slot].used = 1'b1;
     fab_transfers[slot].write = write;
     fab_transfers[slot].address = address;
     fab_transfers[slot].wdata = wdata;
+    fab_transfers[slot].size = size;
+    fab_transfers[slot].bad = bad;
     fab_transfers[slot].register = register;
     if (write)
       fab_transfers[slot].name = {"write of ", register};
@@ -3496,7 +3639,14 @@ module oakengates_tb;
       fab_transfers[i].rdata = 32'h0000_0000;
       fab_transfers[i].response = RESP_HANG;
       fab_transfers[i].waits = 0;
+      fab_transfers[i].error_cycles = 0;
+      fab_transfers[i].placed = 0.0;
+      fab_transfers[i].taken = 0.0;
+      fab_transfers[i].answered = 0.0;
     end
+    fab_edges.delete();
+    dsp_edges.delete();
+    edge_logging = 1'b1;
     next = fab_transfers[LEAD].used ? LEAD : STRUCK;
     address_slot = -1;
     data_slot = -1;
@@ -3532,18 +3682,24 @@ module oakengates_tb;
         htrans = 2'b10;
         haddr = fab_transfers[next].address;
         hwrite = fab_transfers[next].write;
-        hsize = 3'd2;
+        hsize = fab_transfers[next].size;
+        fab_transfers[next].placed = $realtime;
         address_slot = next;
         next++;
       end
 
       // outputs of the last edge
       taken = hreadyout && address_slot >= 0;
+      if (taken)
+        fab_transfers[address_slot].taken = $realtime + FAB_PERIOD_NS / 2.0;
       if (data_slot >= 0) begin
+        if (hresp)
+          fab_transfers[data_slot].error_cycles++;
         if (hreadyout) begin
           fab_transfers[data_slot].rdata = hrdata;
           fab_transfers[data_slot].response = hresp ? RESP_ERROR : RESP_OKAY;
           fab_transfers[data_slot].waits = waits;
+          fab_transfers[data_slot].answered = $realtime;
           checks++;
           if (hresp && !error_first)
             fail($sformatf("%s ends ERROR without its first cycle", fab_transfers[data_slot].name));
@@ -3567,9 +3723,11 @@ module oakengates_tb;
             #(fab_fall_delay_ns);
             rst_fab_n = 1'b0;
             fab_fell = 1'b1;
+            fab_fall_time = $realtime;
             #(fab_hold_ns);
             rst_fab_n = 1'b1;
             fab_released = 1'b1;
+            fab_release_time = $realtime;
           end
         join_none
       end
@@ -3587,7 +3745,9 @@ module oakengates_tb;
     hsel = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
+    hsize = 3'd2;
     hwdata = 32'h0000_0000;
+    edge_logging = 1'b0;
     bus_busy = 1'b0;
   endtask
 
@@ -3604,8 +3764,14 @@ module oakengates_tb;
     int writes_okay;
     int writes_error;
     int longest_wait;
+    int good_in_reset;
+    int bad_in_reset;
+    real struck_latest_ns;
+    realtime error_began;
+    bit late_in_reset;
 
     power_on();
+    bus_watch = 1'b1;
 
     // known contents
     model_word[ID] = id_value;
@@ -3624,7 +3790,10 @@ module oakengates_tb;
     writes_okay = 0;
     writes_error = 0;
     longest_wait = 0;
-    for (int kind = 0; kind < 7; kind++) begin
+    good_in_reset = 0;
+    bad_in_reset = 0;
+    struck_latest_ns = 0.0;
+    for (int kind = 0; kind < 10; kind++) begin
       for (int cycle = 0; cycle < 4; cycle++) begin
         for (int step = 0; step < 3; step++) begin
           foreach (fab_transfers[i])
@@ -3660,10 +3829,26 @@ module oakengates_tb;
               set_transfer(STRUCK, 1'b0, delay_address(3), 32'h0, "DELAY(3)");
               set_transfer(LATE, 1'b0, table_address(60), 32'h0, "TABLE(60)");
             end
-            default: begin
+            6: begin
               write_model(table_address(70), 32'h1111_0000 + 32'(index));
               set_transfer(STRUCK, 1'b1, table_address(70), 32'h2222_0000 + 32'(index), "TABLE(70)");
               set_transfer(LATE, 1'b0, table_address(70), 32'h0, "TABLE(70)");
+            end
+
+            // bad accesses behind the struck one
+            7: begin
+              set_transfer(STRUCK, 1'b0, gain_address(0), 32'h0, "GAIN(0)");
+              set_transfer(LATE, 1'b1, ID, 32'h0900 + 32'(index), "ID", 3'd2, 1'b1);
+            end
+            8: begin
+              set_transfer(STRUCK, 1'b1, delay_address(3), 32'h0600 + 32'(index), "DELAY(3)");
+              set_transfer(LATE, 1'b1, delay_address(1), 32'h0A00 + 32'(index), "DELAY(1)", 3'd1, 1'b1);
+              fab_transfers[LATE].name = "halfword write of DELAY(1)";
+            end
+            default: begin
+              set_transfer(STRUCK, 1'b0, table_address(62), 32'h0, "TABLE(62)");
+              set_transfer(LATE, 1'b0, delay_address(num_targets), 32'h0, $sformatf("DELAY(%0d)", num_targets),
+                           3'd2, 1'b1);
             end
           endcase
 
@@ -3709,6 +3894,17 @@ module oakengates_tb;
               end
             end
             RESP_ERROR: begin
+              checks++;
+              if (fab_transfers[STRUCK].answered >= fab_release_time)
+                fail($sformatf("%s answered ERROR %0.0f ns after rst_fab_n rose, expected at once while it was low, with %s",
+                               fab_transfers[STRUCK].name, fab_transfers[STRUCK].answered - fab_release_time, where));
+              else if (fab_transfers[STRUCK].answered - fab_fall_time > struck_latest_ns)
+                struck_latest_ns = fab_transfers[STRUCK].answered - fab_fall_time;
+              checks++;
+              error_began = fab_transfers[STRUCK].answered - 1.5 * FAB_PERIOD_NS;
+              if (error_began > fab_edge_count_after(fab_fall_time, ENTRY_BOUND_CYCLES + 1))
+                fail($sformatf("%s, ERROR began %0.0f ns after rst_fab_n fell, expected within %0d clk_fab cycles, with %s",
+                               fab_transfers[STRUCK].name, error_began - fab_fall_time, ENTRY_BOUND_CYCLES + 1, where));
               if (fab_transfers[STRUCK].write) begin
                 writes_error++;
                 model_alternative[fab_transfers[STRUCK].address] = fab_transfers[STRUCK].wdata;
@@ -3721,17 +3917,56 @@ module oakengates_tb;
           endcase
 
           // the transfer placed in reset or just after it
+          // One placed while rst_fab_n is low is taken in the second cycle of the
+          // struck transfer's ERROR. It is then held until the handshake has ended,
+          // unless it is a bad access, which gets ERROR at once.
+          late_in_reset = fab_transfers[LATE].response != RESP_HANG && fab_transfers[LATE].taken < fab_release_time;
+          if (index % 2 == 0 && fab_transfers[STRUCK].response == RESP_ERROR &&
+              fab_transfers[LATE].placed < fab_transfers[STRUCK].answered) begin
+            checks++;
+            if (fab_transfers[LATE].response == RESP_HANG ||
+                fab_transfers[LATE].taken - fab_transfers[STRUCK].answered > FAB_PERIOD_NS ||
+                fab_transfers[LATE].taken < fab_transfers[STRUCK].answered)
+              fail($sformatf("%s %s was taken %0.0f ns after rst_fab_n rose, expected at the end of the ERROR of the %s with %s",
+                             fab_transfers[LATE].name, placed, fab_transfers[LATE].taken - fab_release_time,
+                             fab_transfers[STRUCK].name, where));
+          end
           checks++;
-          if (fab_transfers[LATE].response != RESP_OKAY)
+          if (fab_transfers[LATE].bad) begin
+            if (fab_transfers[LATE].response != RESP_ERROR) begin
+              fail($sformatf("%s %s answered %s, expected ERROR, after a %s with %s", fab_transfers[LATE].name, placed,
+                             fab_transfers[LATE].response.name(), fab_transfers[STRUCK].name, where));
+            end else if (late_in_reset) begin
+              bad_in_reset++;
+              checks++;
+              if (fab_transfers[LATE].answered >= fab_release_time)
+                fail($sformatf("%s taken while rst_fab_n was low answered ERROR %0.0f ns after it rose, expected at once, after a %s answered %s with %s",
+                               fab_transfers[LATE].name, fab_transfers[LATE].answered - fab_release_time,
+                               fab_transfers[STRUCK].name, fab_transfers[STRUCK].response.name(), where));
+            end
+            expect_equal($sformatf("clk_fab cycles with hresp high for the %s %s, after a %s with %s",
+                                   fab_transfers[LATE].name, placed, fab_transfers[STRUCK].name, where),
+                         fab_transfers[LATE].error_cycles, 2);
+          end else if (fab_transfers[LATE].response != RESP_OKAY) begin
             fail($sformatf("%s %s answered %s, after a %s with %s", fab_transfers[LATE].name, placed,
                            fab_transfers[LATE].response.name(), fab_transfers[STRUCK].name, where));
-          else if (fab_transfers[LATE].write) begin
-            model_word[fab_transfers[LATE].address] = fab_transfers[LATE].wdata;
-            model_alternative.delete(fab_transfers[LATE].address);
           end else begin
-            check_model_read($sformatf("%s %s, after a %s answered %s with %s", fab_transfers[LATE].name, placed,
-                                       fab_transfers[STRUCK].name, fab_transfers[STRUCK].response.name(), where),
-                             fab_transfers[LATE].address, fab_transfers[LATE].rdata);
+            if (late_in_reset) begin
+              good_in_reset++;
+              checks++;
+              if (fab_transfers[LATE].answered < fab_release_time)
+                fail($sformatf("%s taken while rst_fab_n was low answered OKAY %0.0f ns before it rose, expected once the handshake had ended, after a %s with %s",
+                               fab_transfers[LATE].name, fab_release_time - fab_transfers[LATE].answered,
+                               fab_transfers[STRUCK].name, where));
+            end
+            if (fab_transfers[LATE].write) begin
+              model_word[fab_transfers[LATE].address] = fab_transfers[LATE].wdata;
+              model_alternative.delete(fab_transfers[LATE].address);
+            end else begin
+              check_model_read($sformatf("%s %s, after a %s answered %s with %s", fab_transfers[LATE].name, placed,
+                                         fab_transfers[STRUCK].name, fab_transfers[STRUCK].response.name(), where),
+                               fab_transfers[LATE].address, fab_transfers[LATE].rdata);
+            end
           end
 
           // read back what was written or struck
@@ -3756,8 +3991,436 @@ module oakengates_tb;
         end
       end
     end
-    $display("%t  rst_fab_n in cycles 0 to 3 of %0d data phases: reads %0d OKAY and %0d ERROR, writes %0d OKAY and %0d ERROR, up to %0d waits",
-             $realtime, index, reads_okay, reads_error, writes_okay, writes_error, longest_wait);
+    $display("%t  rst_fab_n in cycles 0 to 3 of %0d data phases: reads %0d OKAY and %0d ERROR, writes %0d OKAY and %0d ERROR, up to %0d waits, ERROR at most %0d ns after rst_fab_n fell",
+             $realtime, index, reads_okay, reads_error, writes_okay, writes_error, longest_wait, int'(struck_latest_ns));
+    $display("%t  transfers taken behind the struck one while rst_fab_n was low: %0d good ones held to the end of the handshake, %0d bad ones answered ERROR",
+             $realtime, good_in_reset, bad_in_reset);
+  endtask
+
+  // transfers across rst_fab_n, with the master reset with the front end
+  // The master drops its transfers and drives IDLE as soon as rst_fab_n falls, so
+  // it never sees the answer to the caught transfer. It leaves reset with the
+  // port and places a read in the first cycle after the release.
+  localparam int CAUGHT = 0;
+  localparam int BEHIND = 1;
+  localparam int FIRST = 2;
+
+  fab_transfer_t master_transfers [3];
+  bit            master_saw [3];
+  bit            master_keeps_wdata = 1'b0;
+  int            master_idle_errors = 0;
+
+  task automatic master_across_fab_reset(real fall_ns, real hold_ns, string name);
+    int      address_slot;
+    int      data_slot;
+    int      bus_slot;
+    int      next;
+    bit      ready_before;
+    bit      error_first;
+    bit      held_at_edge;
+    int      cycles;
+    realtime last_edge;
+
+    bus_acquire();
+    fab_fell = 1'b0;
+    fab_released = 1'b0;
+    fab_hold_ns = hold_ns;
+    foreach (master_transfers[i]) begin
+      master_transfers[i].rdata = 32'h0000_0000;
+      master_transfers[i].response = RESP_HANG;
+      master_transfers[i].waits = 0;
+      master_transfers[i].error_cycles = 0;
+      master_transfers[i].taken = 0.0;
+      master_transfers[i].answered = 0.0;
+      master_saw[i] = 1'b0;
+    end
+    fab_edges.delete();
+    dsp_edges.delete();
+    edge_logging = 1'b1;
+
+    // caught transfer, placed on an idle bus with its write data
+    @(negedge clk_fab);
+    cycles = 0;
+    while (!hreadyout && cycles < transfer_limit) begin
+      @(negedge clk_fab);
+      cycles++;
+    end
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = master_transfers[CAUGHT].address;
+    hwrite = master_transfers[CAUGHT].write;
+    hsize = 3'd2;
+    hwdata = master_transfers[CAUGHT].write ? master_transfers[CAUGHT].wdata : 32'h0000_0000;
+    address_slot = CAUGHT;
+    data_slot = -1;
+    bus_slot = -1;
+    next = master_transfers[BEHIND].used ? BEHIND : FIRST;
+    ready_before = hreadyout;
+    error_first = 1'b0;
+
+    // The master's own reset acts at the port edges, between clk_fab edges.
+    fab_fall_delay_ns = FAB_PERIOD_NS / 2.0 + fall_ns;
+    fork
+      begin
+        #(fab_fall_delay_ns);
+        rst_fab_n = 1'b0;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+        if (!master_keeps_wdata)
+          hwdata = 32'h0000_0000;
+        fab_fell = 1'b1;
+        fab_fall_time = $realtime;
+        #(fab_hold_ns);
+        rst_fab_n = 1'b1;
+        fab_released = 1'b1;
+        fab_release_time = $realtime;
+      end
+    join_none
+
+    cycles = 0;
+    forever begin
+      @(negedge clk_fab);
+      cycles++;
+      last_edge = $realtime - FAB_PERIOD_NS / 2.0;
+      held_at_edge = fab_fell && fab_fall_time < last_edge && !(fab_released && fab_release_time < last_edge);
+
+      // the slave's data phase from the last edge
+      if (ready_before) begin
+        bus_slot = bus_address ? address_slot : -1;
+        error_first = 1'b0;
+        if (bus_slot >= 0)
+          master_transfers[bus_slot].taken = last_edge;
+      end
+
+      // the master's view of the last edge
+      if (!held_at_edge && ready_before) begin
+        if (data_slot >= 0)
+          master_saw[data_slot] = 1'b1;
+        data_slot = address_slot;
+        address_slot = -1;
+        if (data_slot >= 0 && rst_fab_n)
+          hwdata = master_transfers[data_slot].write ? master_transfers[data_slot].wdata : 32'h0000_0000;
+      end
+      if (!rst_fab_n || held_at_edge) begin
+        address_slot = -1;
+        data_slot = -1;
+        next = FIRST;
+      end
+
+      // response in the cycle that began at the last edge
+      if (bus_slot >= 0) begin
+        if (hresp)
+          master_transfers[bus_slot].error_cycles++;
+        if (hreadyout) begin
+          master_transfers[bus_slot].rdata = hrdata;
+          master_transfers[bus_slot].response = hresp ? RESP_ERROR : RESP_OKAY;
+          master_transfers[bus_slot].answered = $realtime;
+          if (hresp && !error_first)
+            fail($sformatf("%s ends ERROR without its first cycle, %s", master_transfers[bus_slot].name, name));
+          if (!hresp && error_first)
+            fail($sformatf("%s ends OKAY after a first ERROR cycle, %s", master_transfers[bus_slot].name, name));
+        end else begin
+          if (error_first)
+            fail($sformatf("%s has hreadyout low in the second cycle of its ERROR, %s",
+                           master_transfers[bus_slot].name, name));
+          error_first = hresp;
+          master_transfers[bus_slot].waits++;
+        end
+      end
+
+      // The master sees this cycle at its closing edge, so one that ends after the
+      // release must not show ERROR unless the master's own transfer is in its
+      // data phase.
+      if (fab_released && $realtime + FAB_PERIOD_NS / 2.0 > fab_release_time && data_slot < 0) begin
+        checks++;
+        if (hresp) begin
+          master_idle_errors++;
+          fail($sformatf("hresp high in the cycle ending %0.1f ns after rst_fab_n rose, with hreadyout %b and no transfer of the master's in its data phase, %s",
+                         $realtime + FAB_PERIOD_NS / 2.0 - fab_release_time, hreadyout, name));
+        end
+      end
+
+      // next address phase
+      if (rst_fab_n && address_slot < 0) begin
+        if (next <= FIRST && (next != FIRST || fab_released)) begin
+          hsel = 1'b1;
+          htrans = 2'b10;
+          haddr = master_transfers[next].address;
+          hwrite = master_transfers[next].write;
+          hsize = 3'd2;
+          address_slot = next;
+          next++;
+        end else begin
+          hsel = 1'b0;
+          htrans = 2'b00;
+          hwrite = 1'b0;
+        end
+      end
+
+      ready_before = hreadyout;
+      if (master_saw[FIRST])
+        break;
+      if (cycles > transfer_limit) begin
+        fail($sformatf("the read after the release does not end, %s", name));
+        break;
+      end
+    end
+
+    // ready and OKAY once the handshake has ended
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = 32'h0000_0000;
+    for (int n = 0; n < 10; n++) begin
+      checks++;
+      if (!hreadyout || hresp)
+        fail($sformatf("hreadyout %b and hresp %b %0.0f ns after rst_fab_n rose, once the read after it has ended, %s",
+                       hreadyout, hresp, $realtime - fab_release_time, name));
+      @(negedge clk_fab);
+    end
+    edge_logging = 1'b0;
+    bus_busy = 1'b0;
+  endtask
+
+  // words that a write caught by rst_fab_n may leave
+  // Once the master is reset it may drive zero write data, which the write then
+  // takes if it is performed late.
+  function automatic bit caught_word_allowed(logic [31:0] word, logic [31:0] old_word, logic [31:0] new_word,
+                                             bit may_be_old, bit may_be_zero);
+    if (word == new_word)
+      return 1'b1;
+    if (may_be_old && word == old_word)
+      return 1'b1;
+    return may_be_zero && word == 32'h0000_0000;
+  endfunction
+
+  // rst_fab_n in each cycle of a data phase, with the master reset with it
+  task automatic run_reset_fab_master();
+    real         offsets [3] = '{2.0, 11.0, 17.5};
+    logic [15:0] first_addresses [3];
+    int          answer_cycle [4];
+    logic [31:0] data;
+    logic [31:0] again;
+    logic [31:0] old_caught;
+    logic [31:0] old_behind;
+    realtime     error_began;
+    real         hold_ns;
+    string       name;
+    int          index;
+    int          seen_before_fall;
+    int          caught_okay;
+    int          caught_error;
+    int          behind_taken;
+    int          zero_writes;
+    int          first_waits;
+    int          first_okay;
+    real         latest_error_ns;
+    real         first_taken_ns;
+    real         first_answer_ns;
+
+    // follows the transfer run, on the running block
+    bus_watch = 1'b1;
+
+    // known contents
+    model_word.delete();
+    model_alternative.delete();
+    model_word[ID] = id_value;
+    write_model(gain_address(0), 32'h0000_A5C3);
+    write_model(gain_address(1), 32'h0000_0111);
+    write_model(gain_address(2), 32'h0000_0222);
+    write_model(delay_address(3), 32'h0000_0345);
+    write_model(table_address(61), 32'h3D3D_C2C2);
+    first_addresses = '{ID, gain_address(0), table_address(61)};
+
+    // cycle in which each kind is answered when nothing disturbs it
+    foreach (answer_cycle[kind])
+      answer_cycle[kind] = 0;
+    for (int n = 0; n < 4; n++) begin
+      read_register(ID, data);
+      answer_cycle[0] = last_wait_cycles > answer_cycle[0] ? last_wait_cycles : answer_cycle[0];
+      read_register(gain_address(0), data);
+      answer_cycle[1] = last_wait_cycles > answer_cycle[1] ? last_wait_cycles : answer_cycle[1];
+      write_model(delay_address(3), 32'h0000_0345);
+      answer_cycle[2] = last_wait_cycles > answer_cycle[2] ? last_wait_cycles : answer_cycle[2];
+      write_model(gain_address(2), 32'h0000_0222);
+      answer_cycle[3] = last_wait_cycles > answer_cycle[3] ? last_wait_cycles : answer_cycle[3];
+    end
+
+    index = 0;
+    seen_before_fall = 0;
+    caught_okay = 0;
+    caught_error = 0;
+    behind_taken = 0;
+    zero_writes = 0;
+    first_waits = 0;
+    first_okay = 0;
+    latest_error_ns = 0.0;
+    first_taken_ns = 0.0;
+    first_answer_ns = 0.0;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int cycle = 0; cycle <= answer_cycle[kind]; cycle++) begin
+        for (int step = 0; step < 3; step++) begin
+          foreach (master_transfers[i])
+            master_transfers[i].used = 1'b0;
+          master_transfers[FIRST].used = 1'b1;
+          master_transfers[FIRST].write = 1'b0;
+          master_transfers[FIRST].address = first_addresses[index % 3];
+          master_transfers[FIRST].wdata = 32'h0000_0000;
+          master_transfers[FIRST].name = $sformatf("read of 0x%04h placed in the first cycle after the release",
+                                                   first_addresses[index % 3]);
+          master_transfers[CAUGHT].used = 1'b1;
+          master_transfers[CAUGHT].write = kind >= 2;
+          case (kind)
+            0: begin
+              master_transfers[CAUGHT].address = ID;
+              master_transfers[CAUGHT].register = "ID";
+              master_transfers[CAUGHT].name = "read of ID";
+            end
+            1: begin
+              master_transfers[CAUGHT].address = gain_address(0);
+              master_transfers[CAUGHT].register = "GAIN(0)";
+              master_transfers[CAUGHT].name = "read of GAIN(0)";
+            end
+            2: begin
+              master_transfers[CAUGHT].address = delay_address(3);
+              master_transfers[CAUGHT].register = "DELAY(3)";
+              master_transfers[CAUGHT].name = "write of DELAY(3)";
+            end
+            default: begin
+              master_transfers[CAUGHT].address = gain_address(2);
+              master_transfers[CAUGHT].register = "GAIN(2)";
+              master_transfers[CAUGHT].name = "write of GAIN(2)";
+            end
+          endcase
+          master_transfers[CAUGHT].wdata = 32'h0000_0C00 + 32'(index);
+
+          // A write of GAIN(1) waits behind the caught transfer in every other case.
+          if (index % 2 == 1) begin
+            master_transfers[BEHIND].used = 1'b1;
+            master_transfers[BEHIND].write = 1'b1;
+            master_transfers[BEHIND].address = gain_address(1);
+            master_transfers[BEHIND].wdata = 32'h0000_0B00 + 32'(index);
+            master_transfers[BEHIND].name = "write of GAIN(1) behind it";
+          end
+          master_keeps_wdata = kind >= 2 && (index / 2) % 2 == 1;
+          old_caught = model_word[master_transfers[CAUGHT].address];
+          old_behind = model_word[gain_address(1)];
+
+          // Holds run from the shortest pulse to 1 us longer, and the release moves
+          // across the clk_fab period.
+          hold_ns = RESET_MIN_NS + 0.3 + real'((137 * index) % 1001);
+          name = master_transfers[CAUGHT].name;
+          if (master_transfers[BEHIND].used)
+            name = {name, " and a write of GAIN(1) behind it"};
+          name = {name, $sformatf(" with rst_fab_n %0.1f ns into cycle %0d of its data phase for %0.1f ns", offsets[step],
+                                  cycle, hold_ns)};
+          if (kind >= 2 && master_keeps_wdata)
+            name = {name, ", write data kept in reset"};
+          else if (kind >= 2)
+            name = {name, ", write data cleared in reset"};
+          name = {name, $sformatf(", then a read of 0x%04h", first_addresses[index % 3])};
+          master_across_fab_reset(FAB_PERIOD_NS * real'(cycle) + offsets[step], hold_ns, name);
+
+          // the caught transfer, answered while the master is still held
+          // A pulse of at least the shortest length is long enough for the ERROR.
+          checks++;
+          if (master_transfers[CAUGHT].response == RESP_HANG) begin
+            fail($sformatf("%s is never answered, %s", master_transfers[CAUGHT].name, name));
+          end else if (master_saw[CAUGHT]) begin
+            seen_before_fall++;
+          end else if (fab_release_time - fab_fall_time >= RESET_MIN_NS) begin
+            checks++;
+            if (master_transfers[CAUGHT].answered + FAB_PERIOD_NS / 2.0 > fab_release_time)
+              fail($sformatf("%s caught by rst_fab_n answered %s %0.1f ns after the release, expected while the master was still held in reset, %s",
+                             master_transfers[CAUGHT].name, master_transfers[CAUGHT].response.name(),
+                             master_transfers[CAUGHT].answered + FAB_PERIOD_NS / 2.0 - fab_release_time, name));
+            if (master_transfers[CAUGHT].response == RESP_ERROR) begin
+              caught_error++;
+              if (master_transfers[CAUGHT].answered - fab_fall_time > latest_error_ns)
+                latest_error_ns = master_transfers[CAUGHT].answered - fab_fall_time;
+              checks++;
+              error_began = master_transfers[CAUGHT].answered - 1.5 * FAB_PERIOD_NS;
+              if (error_began > fab_edge_count_after(fab_fall_time, ENTRY_BOUND_CYCLES + 1))
+                fail($sformatf("%s, ERROR began %0.0f ns after rst_fab_n fell, expected within %0d clk_fab cycles, %s",
+                               master_transfers[CAUGHT].name, error_began - fab_fall_time, ENTRY_BOUND_CYCLES + 1,
+                               name));
+            end else begin
+              caught_okay++;
+            end
+          end
+          expect_equal($sformatf("clk_fab cycles with hresp high for the %s, %s", master_transfers[CAUGHT].name, name),
+                       master_transfers[CAUGHT].error_cycles,
+                       master_transfers[CAUGHT].response == RESP_ERROR ? 2 : 0);
+          if (master_transfers[CAUGHT].response == RESP_OKAY && !master_transfers[CAUGHT].write)
+            check_model_read($sformatf("%s answered OKAY, %s", master_transfers[CAUGHT].name, name),
+                             master_transfers[CAUGHT].address, master_transfers[CAUGHT].rdata);
+
+          // the first read after the release
+          checks++;
+          if (master_transfers[FIRST].response != RESP_OKAY) begin
+            fail($sformatf("%s answered %s, %s", master_transfers[FIRST].name,
+                           master_transfers[FIRST].response.name(), name));
+          end else begin
+            first_okay++;
+            check_model_read($sformatf("%s, %s", master_transfers[FIRST].name, name),
+                             master_transfers[FIRST].address, master_transfers[FIRST].rdata);
+            if (master_transfers[FIRST].taken - fab_release_time > first_taken_ns)
+              first_taken_ns = master_transfers[FIRST].taken - fab_release_time;
+            if (master_transfers[FIRST].answered - fab_release_time > first_answer_ns)
+              first_answer_ns = master_transfers[FIRST].answered - fab_release_time;
+            if (master_transfers[FIRST].waits > first_waits)
+              first_waits = master_transfers[FIRST].waits;
+          end
+          expect_equal($sformatf("clk_fab cycles with hresp high for the %s, %s", master_transfers[FIRST].name, name),
+                       master_transfers[FIRST].error_cycles, 0);
+
+          // A write answered at the port before the fall has been performed with its
+          // data. One caught by the reset may also leave the old word.
+          if (master_transfers[CAUGHT].write) begin
+            read_register(master_transfers[CAUGHT].address, data);
+            checks++;
+            if (!caught_word_allowed(data, old_caught, master_transfers[CAUGHT].wdata,
+                                     !master_saw[CAUGHT] && master_transfers[CAUGHT].response != RESP_OKAY,
+                                     !master_saw[CAUGHT] && !master_keeps_wdata))
+              fail($sformatf("%s is 0x%08h after the %s answered %s, old word 0x%08h, %s",
+                             master_transfers[CAUGHT].register, data, master_transfers[CAUGHT].name,
+                             master_transfers[CAUGHT].response.name(), old_caught, name));
+            if (data == 32'h0000_0000)
+              zero_writes++;
+            wait_ns(300.0);
+            read_register(master_transfers[CAUGHT].address, again);
+            expect_equal($sformatf("%s some time after the %s, %s", master_transfers[CAUGHT].register,
+                                   master_transfers[CAUGHT].name, name), again, data);
+            model_word[master_transfers[CAUGHT].address] = again;
+          end
+
+          // The write behind it is dropped unless the bus took it before the fall.
+          if (master_transfers[BEHIND].used) begin
+            read_register(gain_address(1), data);
+            checks++;
+            if (master_transfers[BEHIND].taken > 0.0) begin
+              behind_taken++;
+              if (!caught_word_allowed(data, old_behind, master_transfers[BEHIND].wdata,
+                                       master_transfers[BEHIND].response != RESP_OKAY,
+                                       !master_saw[BEHIND] && !master_keeps_wdata))
+                fail($sformatf("GAIN(1) is 0x%08h after the write behind the %s, taken before the fall, %s", data,
+                               master_transfers[CAUGHT].name, name));
+            end else if (data != old_behind) begin
+              fail($sformatf("GAIN(1) is 0x%08h after a write behind the %s that the bus never took, expected 0x%08h, %s",
+                             data, master_transfers[CAUGHT].name, old_behind, name));
+            end
+            model_word[gain_address(1)] = data;
+          end
+          index++;
+        end
+      end
+    end
+    $display("%t  rst_fab_n in each cycle of %0d data phases with the master reset with it: %0d answered before the fall, %0d caught and answered while the master was held (%0d OKAY, %0d ERROR at most %0d ns after the fall), %0d writes behind taken, %0d caught writes left zero",
+             $realtime, index, seen_before_fall, caught_okay + caught_error, caught_okay, caught_error,
+             int'(latest_error_ns), behind_taken, zero_writes);
+    $display("%t  read in the first cycle after the release: %0d of %0d OKAY, taken at most %0d ns and answered at most %0d ns after the release, up to %0d waits; %0d cycles after the release with hresp high and no transfer of the master's in its data phase",
+             $realtime, first_okay, index, int'(first_taken_ns), int'(first_answer_ns), first_waits, master_idle_errors);
   endtask
 
   // test mode
@@ -4204,7 +4867,7 @@ module oakengates_tb;
       "reset_dsp": watchdog_us = 700.0;
       "reset_fab": watchdog_us = 700.0;
       "reset_ahb": watchdog_us = 300.0;
-      "reset_fab_transfer": watchdog_us = 400.0;
+      "reset_fab_transfer": watchdog_us = 800.0;
       "test_mode": watchdog_us = 300.0;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -4318,6 +4981,7 @@ module oakengates_tb;
     wait (run_selected);
     if (test_name == "reset_fab_transfer") begin
       run_reset_fab_transfer();
+      run_reset_fab_master();
       end_run();
     end
   end
