@@ -165,8 +165,8 @@ held every one of them at the ideal supply when it measured the block's own
 drop. A top that feeds fewer ends leaves more of the drop inside the block than
 was measured.
 
-The limit is 3% a rail over both levels, since the drops add. In F16 the block
-took the figures below at 1.80 V, with the workload's power of 125.4 mW and the
+The limit is 3% a rail over both levels, since the drops add. In F18 the block
+took the figures below at 1.80 V, with the workload's power of 122.9 mW and the
 specification's 5 mW for each record macro and 4 mW for each table macro. The
 rest of the 3% is left for the chip's grid up to the strap ends.
 
@@ -178,13 +178,13 @@ rest of the 3% is left for the chip's grid up to the strap ends.
      - Worst point
      - Left for the top
    * - ``VDD``
-     - 0.41% (7.47 mV)
+     - 0.41% (7.40 mV)
      - ``u_record_store.u_record_b1_2.u_macro`` at (1947.87, 1683.33)
-     - 2.59% (46.5 mV)
+     - 2.59% (46.6 mV)
    * - ``VSS``
-     - 0.39% (7.02 mV)
+     - 0.39% (6.95 mV)
      - the same macro
-     - 2.61% (47.0 mV)
+     - 2.61% (47.1 mV)
 
 Clocks
 ------
@@ -214,10 +214,10 @@ Clocks
      - every register in shift, the ``clk_fab`` domain in capture
 
 The table gives the clock insertion delay from each clock's pin to its
-earliest and latest register or macro clock pin, from our clock report on run
-F16's final database with sign-off's extraction (``make clock-report``, with
-``CORNERS=typical`` for the tt column). F16 is the sign-off run of build B10
-(run record build-b10).
+earliest and latest register or macro clock pin, from our clock report on
+build B11's final database with sign-off's extraction (``make clock-report``,
+with ``CORNERS=typical`` for the tt column). F17 and F18 are the sign-off runs
+of that database (run record build-b11).
 
 .. list-table::
    :header-rows: 1
@@ -229,39 +229,39 @@ F16's final database with sign-off's extraction (``make clock-report``, with
      - ff (ns)
    * - ``clk_dsp``
      - func
-     - 4.846 to 5.209
-     - 2.707 to 2.898
-     - 1.774 to 1.927
+     - 4.447 to 4.691
+     - 2.466 to 2.615
+     - 1.620 to 1.748
    * - ``clk_dsp``
      - capture
-     - 5.490 to 5.853
-     - 3.028 to 3.218
-     - 1.976 to 2.130
+     - 5.097 to 5.340
+     - 2.793 to 2.943
+     - 1.825 to 1.954
    * - ``clk_smp``
      - func
-     - 4.486 to 4.683
-     - 2.493 to 2.620
-     - 1.629 to 1.725
+     - 4.596 to 4.885
+     - 2.574 to 2.712
+     - 1.681 to 1.775
    * - ``clk_smp``
      - capture
-     - 5.062 to 5.259
-     - 2.786 to 2.914
-     - 1.812 to 1.908
+     - 5.163 to 5.453
+     - 2.863 to 3.001
+     - 1.862 to 1.956
    * - ``clk_fab``
      - func
-     - 3.180 to 3.372
-     - 1.773 to 1.855
-     - 1.165 to 1.218
+     - 3.648 to 3.782
+     - 2.002 to 2.086
+     - 1.299 to 1.372
    * - ``scan_clk``
      - shift, every register
-     - 7.952 to 8.315
-     - 4.420 to 4.611
-     - 2.872 to 3.026
+     - 7.135 to 7.516
+     - 3.942 to 4.174
+     - 2.578 to 2.771
    * - ``scan_clk``
      - capture, ``clk_fab`` domain
-     - 7.952 to 8.144
-     - 4.503 to 4.585
-     - 2.969 to 3.022
+     - 7.258 to 7.392
+     - 4.091 to 4.174
+     - 2.699 to 2.771
 
 The specification asks at most 3.5 ns of insertion on the PLL clocks, which
 is met at tt and ff and missed at ss (see Open items). Capture adds about
@@ -269,8 +269,8 @@ is met at tt and ff and missed at ss (see Open items). Capture adds about
 The controllers' own flops hang on the PLL wire ahead of the mode mux and are
 reached in 0.271 ns at ss, 0.153 ns at tt and 0.105 ns at ff, in every mode,
 including shift, where the PLLs keep running. Skew is within 0.6 ns in every
-domain at all three corners (at ss 0.363 ns on ``clk_dsp``, 0.197 ns on
-``clk_smp``, 0.193 ns on ``clk_fab`` and 0.363 ns over every register in
+domain at all three corners (at ss 0.243 ns on ``clk_dsp``, 0.290 ns on
+``clk_smp``, 0.134 ns on ``clk_fab`` and 0.382 ns over every register in
 shift).
 The timing models carry their own clock tree figures for each clock
 (``max_clock_tree_path`` and ``min_clock_tree_path``), which the top's tree can
@@ -543,22 +543,22 @@ clipped pulse at either mode change.
 Open items
 ----------
 
-Sign-off run F16 (build B10) ends SIGNOFF PASS, with
-setup (+0.162 ns at ss), hold (+0.049 ns in shift at ff), slew, capacitance,
-antennas, DRC, LVS, routing, IR drop, power and equivalence met. The block is
-still not signed off, because our clock report misses the specification's
-insertion delay at ss.
+Sign-off run F18 (build B11) ends SIGNOFF PASS, with setup (+0.172 ns
+at ss), hold (+0.051 ns in shift at ff), slew, capacitance, antennas, DRC,
+LVS, routing, IR drop, power and equivalence met. The block is still not
+signed off, because our clock report misses the specification's insertion
+delay at ss.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in F16
+     - Figure in F18
      - Note
    * - Clock insertion at ss
-     - 5.209 ns (``clk_dsp``) and 4.683 ns (``clk_smp``) in func, 5.853 and
-       5.259 ns in capture, against 3.5 ns
+     - 4.691 ns (``clk_dsp``) and 4.885 ns (``clk_smp``) in func, 5.340 and
+       5.453 ns in capture, against 3.5 ns
      - met at tt and ff
 
-The insertion delays and the IR drop above are F16's. The port budgets and pin
+The insertion delays and the IR drop above are build B11's. The port budgets and pin
 timing still come from run F8 on build B4 and are not renewed yet.

@@ -1354,3 +1354,113 @@ figure.
      - 566,835 (sign-off cell area)
      - views 311 s, sign-off 1,786 s with own checks beside it (12 threads)
      - build-b10
+   * - C29
+     - ``8309081``, B11's placement, clock stage as B10's (trial)
+     - clock stage alone: clk_dsp leaf target 5.108 ns, clk_smp 4.689 ns; 842 leaf pads
+     - -0.31
+     - -0.39
+     - +0.05
+     - -
+     - -
+     - -
+     - 277 s (2 threads)
+     - build-b11
+   * - C30 to C32, C34 to C37
+     - as C29, trials of gate clones (120, 100, 80), gate taps of four and grouped by location, and branch repeaters
+     - clock stage alone: clk_dsp leaf targets 4.713 to 5.108 ns (table in the record); not kept
+     - -0.30 to -0.50
+     - -
+     - +0.05 to +0.06
+     - -
+     - -
+     - -
+     - 236 to 283 s each (2 threads)
+     - build-b11
+   * - C33
+     - ``8309081`` with the clock stage of ``2a4f356``
+     - clock stage: gates cloned at 120 and grouped by location; clk_dsp leaf target 4.738 ns, clk_smp 4.689 ns; 280 leaf pads
+     - -0.44
+     - -0.52
+     - +0.05
+     - -
+     - -
+     - -
+     - 198 s (8 threads)
+     - build-b11
+   * - G19
+     - as C29
+     - global route (trial): clk_dsp leaves 4.710 to 5.249 ns
+     - -0.32
+     - -8.83
+     - -0.01
+     - 0
+     - -
+     - -
+     - 579 s (3 threads)
+     - build-b11
+   * - G20
+     - as C33
+     - global route: clk_dsp leaves 4.362 to 4.790 ns, clk_smp 4.350 to 4.828 ns; 3 pads removed, 396 added
+     - -0.52
+     - -1.51
+     - +0.02
+     - 0
+     - -
+     - -
+     - 778 s (8 threads)
+     - build-b11
+   * - D12
+     - as C33
+     - detailed route; 107 antenna nets left to the ECO stages
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations
+     - -
+     - 1,184 s (8 threads)
+     - build-b11
+   * - E32 to E34
+     - as C33, ECO stages of ``2a4f356``
+     - three ECO stages: 14 pads removed and 438 added, then 6 and 1 removed; 602 cells added, 34 resized; 6,497, 670 and 100 nets routed again
+     - +0.173 (own extraction)
+     - -
+     - +0.051 (own extraction)
+     - -
+     - 0 router violations, 0 antenna nets
+     - -
+     - 1,682, 804 and 785 s (8 threads)
+     - build-b11
+   * - F17
+     - as C33
+     - sign-off of E34: SIGNOFF FAIL, 30 passed, record failed against F16's figures (run without --record); our clock report: insertion 4.691 (clk_dsp) and 4.885 ns (clk_smp) in func, 5.340 and 5.453 ns in capture at ss, every skew met
+     - +0.172
+     - 0
+     - +0.051
+     - -
+     - clean; LVS clean; no antenna net; worst slew 1.479 ns
+     - 559,773 (sign-off cell area)
+     - views 322 s, sign-off 2,120 s with own checks beside it (8 threads)
+     - build-b11
+   * - E35 to E37
+     - as C33, ECO stages of ``f92dbad`` (removal rounded to the nearest pad), on D12
+     - E35 and E36 ran (clk_smp leaves up to 4.928 ns after E36's balance); E37 stopped in its setup repair with RSZ-0074 on a data net; ``f92dbad`` reverted
+     - +0.111 (E36, own extraction)
+     - -
+     - +0.045 (E36, own extraction)
+     - -
+     - -
+     - -
+     - 1,856 and 1,081 s; E37 stopped after 190 s (8 threads)
+     - build-b11
+   * - F18
+     - as C33
+     - sign-off of E34 again, with --record: SIGNOFF PASS (30 passed); our clock report fails on insertion only: every skew met (clk_dsp 0.243 ns, clk_smp 0.290 ns), insertion 4.691 (clk_dsp) and 4.885 ns (clk_smp) in func, 5.340 and 5.453 ns in capture at ss
+     - +0.172
+     - 0
+     - +0.051
+     - -
+     - clean; LVS clean; no antenna net; worst slew 1.479 ns
+     - 559,773 (sign-off cell area)
+     - about 40 min (8 jobs)
+     - build-b11
