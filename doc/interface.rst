@@ -46,7 +46,8 @@ Ports
      - in
      - 1
      - static
-     - 1 selects the test clocks and bypasses the reset handshakes
+     - 1 selects the test clocks and bypasses the reset handshakes; the AHB
+       port's response is then not defined
    * - ``scan_en``
      - in
      - 1
