@@ -235,8 +235,13 @@ proc balance_split_mixed {root_name tag} {
 # Early leaves are padded up to the latest leaf, and a leaf within the tolerance of it gains no
 # pad. A later ECO stage balances with a tolerance, so that only leaves far from the rest gain
 # pads: on build B8's routed database (E22) a balance without one added 330 pads, and one with
-# 0.25 ns added 92. A cap holds the target within that much of the leaves' middle.
-proc balance_clocks {{tag eco} {tolerance 0.0} {cap inf}} {
+# 0.25 ns added 92. A cap holds the target within that much of the leaves' middle. A late
+# chain loses the pads by which it stands above the middle, rounded down unless more than
+# 1 - rounding of a pad is left over. The ECO stages round to the nearest pad, since pads that
+# overshoot stay otherwise: in build B11 five pads added at a record macro's clock pin in E32
+# came out 0.14 ns late, 0.19 ns above the middle, and the pin stayed the latest clk_smp sink,
+# 0.09 ns after the next leaf, through E33 and E34.
+proc balance_clocks {{tag eco} {tolerance 0.0} {cap inf} {rounding 0.25}} {
   global balance_roots balance_pad_cell balance_pad_delay
   set block [ord::get_db_block]
   set added 0
@@ -269,7 +274,7 @@ proc balance_clocks {{tag eco} {tolerance 0.0} {cap inf}} {
     dict for {key names} $chains {
       set latencies [lsort -real [dict get $chain_latencies $key]]
       set branch [lindex $latencies [expr {[llength $latencies] / 2}]]
-      set excess [expr {min([llength $names], int(floor(($branch - $middle) / $balance_pad_delay + 0.25)))}]
+      set excess [expr {min([llength $names], int(floor(($branch - $middle) / $balance_pad_delay + $rounding)))}]
       foreach name [lrange $names 0 [expr {$excess - 1}]] {
         balance_remove_pad [$block findInst $name]
         incr removed
@@ -286,7 +291,7 @@ proc balance_clocks {{tag eco} {tolerance 0.0} {cap inf}} {
         }
         lappend own $pad
       }
-      set excess [expr {int(floor(($latency - $middle) / $balance_pad_delay + 0.25))}]
+      set excess [expr {int(floor(($latency - $middle) / $balance_pad_delay + $rounding))}]
       foreach pad [lrange $own 0 [expr {$excess - 1}]] {
         balance_remove_pad $pad
         incr removed

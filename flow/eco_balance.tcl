@@ -25,7 +25,7 @@ source flow/clock_balance.tcl
 # 0.35 ns early. With 0.25 ns, a third stage on build B8 (E24) padded 182 leaves of a clk_dsp
 # spread of 0.296 ns, each by one pad, and routed 2,892 nets again.
 if {$mode eq "func"} {
-  balance_clocks $stage [expr {$stage eq "eco_1" ? 0.0 : 0.35}]
+  balance_clocks $stage [expr {$stage eq "eco_1" ? 0.0 : 0.35}] inf 0.5
 } else {
   balance_shift $stage
 }
