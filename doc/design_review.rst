@@ -1073,6 +1073,8 @@ findings:
        record after a test-mode power-up is unknown until bus ready is high.
      - minor
      - Not changed. Test mode is for scan, and the tester drives the resets.
+       The interface's port table states that the AHB port's response is not
+       defined in test mode.
      - not covered. The four-state simulation runs with ``test_mode`` low.
    * - Y10
      - A pulse shorter than a cycle may be missed by the port synchronizer.
@@ -1234,7 +1236,8 @@ join the table as rows Z9 to Z13:
        not make the front end answer ERROR.
      - minor
      - Not changed, as for row Y9. Test mode is for scan, and the patterns
-       load every register through the chains.
+       load every register through the chains. The interface's port table
+       states that the AHB port's response is not defined in test mode.
      - not covered. The four-state simulation runs with ``test_mode`` low.
 
 
