@@ -390,15 +390,6 @@ set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental
-# The router takes every net's route from its guides before any edit. The resizer's setup moves
-# judge a net on its global route, and the router loads the guides only while it holds no route
-# of its own: once the first repair had routed a changed net, every unchanged net read as an
-# empty route. In build B11's third stage with the nearest-pad balance (E37) the setup repair
-# then stopped on its first pass (RSZ-0074, "found route to 1 pins, expected 2") at a net that
-# no stage had changed, whose guides reach all its pins.
-if {![grt::have_routes]} {
-  error "$stage: no global route could be taken from the guides"
-}
 
 # clock balance: the leaves in func, then the domains' scan_clk entries in shift
 source flow/clock_balance.tcl
