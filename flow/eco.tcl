@@ -473,7 +473,17 @@ foreach mode $modes {
 }
 # The setup margin covers what the route takes back: 0.10 ns in B8's first stage (E22) and
 # 0.15 ns in its third (E24), where the repair had read +0.10 ns and the route left -0.045 ns.
-repair_timing -setup -setup_margin 0.15 -repair_tns 100
+# A stage that stopped in this repair with RSZ-0074 runs again with sizing and pin swaps alone
+# (flow/eco_stage.sh). The other moves judge a net on its global route, and this session holds
+# routes only for the nets that it has routed itself: in build B11's third stage with the
+# nearest-pad balance (E37) the repair stopped on its first pass ("found route to 1 pins,
+# expected 2") at a net that no stage had changed.
+set setup_moves {}
+if {[info exists ::env(ECO_SETUP_SIZING_ONLY)]} {
+  set setup_moves {-skip_buffering -skip_buffer_removal -skip_gate_cloning}
+  puts "$stage: setup repair by sizing and pin swaps alone"
+}
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 {*}$setup_moves
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -repair_tns 100
 report_scenes
 set added 0

@@ -43,7 +43,12 @@ for mode in func shift; do
 done
 rm -f "$build/${stage}_balance_func.odb"
 
-$openroad flow/eco.tcl > "$log/$stage.log" 2>&1 || fail "repair and route" "$log/$stage.log"
+if ! $openroad flow/eco.tcl > "$log/$stage.log" 2>&1; then
+  grep -q 'RSZ-0074' "$log/$stage.log" || fail "repair and route" "$log/$stage.log"
+  mv "$log/$stage.log" "$log/${stage}_stopped.log"
+  echo "$stage: setup repair stopped on RSZ-0074 (see $log/${stage}_stopped.log), running again with sizing and pin swaps alone"
+  ECO_SETUP_SIZING_ONLY=1 $openroad flow/eco.tcl > "$log/$stage.log" 2>&1 || fail "repair and route" "$log/$stage.log"
+fi
 [ -s "$build/$stage.odb" ] || fail "repair and route (no database written)" "$log/$stage.log"
 $openroad flow/eco_extract.tcl > "$log/${stage}_extract.log" 2>&1 || fail "extraction" "$log/${stage}_extract.log"
 
