@@ -39,8 +39,9 @@ export DESIGN BUILD_DIR THREADS RTL_FILES DIE_WIDTH LIB_SLOW LIB_FAST LIB_TYPICA
 export TECH_LEF SC_LEF PLATFORM_DIR DONT_USE SYNTH_PERIOD_NS SDC_FUNC STREAM_GDS
 export TMPDIR := /tmp
 
-# ECO stages, each on the one before; fill starts from the last. Each stage repairs func, shift
-# and capture at ss and ff in one session and routes once (flow/eco_stage.sh). Builds B1 to B5
+# ECO stages, each on the one before, then the trim stage (flow/trim.tcl) and fill. Each stage
+# repairs func, shift and capture at ss and ff in one session and routes once
+# (flow/eco_stage.sh). Builds B1 to B5
 # ran a stage for each mode (func, shift, capture) and a last setup stage, each with its own route.
 # The second stage repairs on the first one's extracted wires: build B8 ran one (E22), which had
 # read +0.067 ns of setup and +0.05 ns of hold on its estimates and left -0.032 and -0.028 ns,
@@ -102,7 +103,8 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb
 $(BUILD_DIR)/eco_1.odb: $(BUILD_DIR)/detail_route.odb $(SDC_FILES) flow/eco_balance.tcl flow/clock_balance.tcl flow/long_routes.tcl
 $(BUILD_DIR)/eco_2.odb: $(BUILD_DIR)/eco_1.odb $(SDC_FILES) flow/eco_balance.tcl flow/clock_balance.tcl flow/long_routes.tcl
 $(BUILD_DIR)/eco_3.odb: $(BUILD_DIR)/eco_2.odb $(SDC_FILES) flow/eco_balance.tcl flow/clock_balance.tcl flow/long_routes.tcl
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(ECO_LAST).odb
+$(BUILD_DIR)/trim.odb: $(BUILD_DIR)/$(ECO_LAST).odb $(SDC_FILES)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/trim.odb
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
 	$(STAGE_TIME) klayout -zz -r flow/stream.py > $(LOG)/stream.log 2>&1 || (tail -20 $(LOG)/stream.log; exit 1)

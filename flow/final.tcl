@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/$::env(ECO_LAST).odb
+read_db $::env(BUILD_DIR)/trim.odb
 source flow/setup.tcl
 
 # fill
