@@ -165,8 +165,8 @@ held every one of them at the ideal supply when it measured the block's own
 drop. A top that feeds fewer ends leaves more of the drop inside the block than
 was measured.
 
-The limit is 3% a rail over both levels, since the drops add. In F18 the block
-took the figures below at 1.80 V, with the workload's power of 122.9 mW and the
+The limit is 3% a rail over both levels, since the drops add. In F20 the block
+took the figures below at 1.80 V, with the workload's power of 122.2 mW and the
 specification's 5 mW for each record macro and 4 mW for each table macro. The
 rest of the 3% is left for the chip's grid up to the strap ends.
 
@@ -178,11 +178,11 @@ rest of the 3% is left for the chip's grid up to the strap ends.
      - Worst point
      - Left for the top
    * - ``VDD``
-     - 0.41% (7.40 mV)
+     - 0.41% (7.38 mV)
      - ``u_record_store.u_record_b1_2.u_macro`` at (1947.87, 1683.33)
      - 2.59% (46.6 mV)
    * - ``VSS``
-     - 0.39% (6.95 mV)
+     - 0.39% (6.93 mV)
      - the same macro
      - 2.61% (47.1 mV)
 
@@ -215,9 +215,9 @@ Clocks
 
 The table gives the clock insertion delay from each clock's pin to its
 earliest and latest register or macro clock pin, from our clock report on
-build B11's final database with sign-off's extraction (``make clock-report``,
-with ``CORNERS=typical`` for the tt column). F17 and F18 are the sign-off runs
-of that database (run record build-b11).
+build B11's final database after its trim stage, with sign-off's extraction
+(``make clock-report``, with ``CORNERS=typical`` for the tt column). F20 is
+the sign-off run of that database (run record build-b11).
 
 .. list-table::
    :header-rows: 1
@@ -229,39 +229,39 @@ of that database (run record build-b11).
      - ff (ns)
    * - ``clk_dsp``
      - func
-     - 4.447 to 4.691
-     - 2.466 to 2.615
-     - 1.620 to 1.748
+     - 4.365 to 4.652
+     - 2.431 to 2.606
+     - 1.600 to 1.730
    * - ``clk_dsp``
      - capture
-     - 5.097 to 5.340
-     - 2.793 to 2.943
-     - 1.825 to 1.954
+     - 5.007 to 5.295
+     - 2.751 to 2.926
+     - 1.802 to 1.932
    * - ``clk_smp``
      - func
-     - 4.596 to 4.885
-     - 2.574 to 2.712
-     - 1.681 to 1.775
+     - 4.598 to 4.786
+     - 2.572 to 2.671
+     - 1.674 to 1.767
    * - ``clk_smp``
      - capture
-     - 5.163 to 5.453
-     - 2.863 to 3.001
-     - 1.862 to 1.956
+     - 5.165 to 5.353
+     - 2.861 to 2.959
+     - 1.856 to 1.948
    * - ``clk_fab``
      - func
-     - 3.648 to 3.782
-     - 2.002 to 2.086
-     - 1.299 to 1.372
+     - 3.644 to 3.781
+     - 1.998 to 2.084
+     - 1.297 to 1.370
    * - ``scan_clk``
      - shift, every register
-     - 7.135 to 7.516
-     - 3.942 to 4.174
-     - 2.578 to 2.771
+     - 7.013 to 7.319
+     - 3.893 to 4.069
+     - 2.536 to 2.689
    * - ``scan_clk``
      - capture, ``clk_fab`` domain
-     - 7.258 to 7.392
-     - 4.091 to 4.174
-     - 2.699 to 2.771
+     - 7.038 to 7.175
+     - 3.968 to 4.053
+     - 2.615 to 2.689
 
 The specification asks at most 3.5 ns of insertion on the PLL clocks, which
 is met at tt and ff and missed at ss (see Open items). Capture adds about
@@ -269,8 +269,8 @@ is met at tt and ff and missed at ss (see Open items). Capture adds about
 The controllers' own flops hang on the PLL wire ahead of the mode mux and are
 reached in 0.271 ns at ss, 0.153 ns at tt and 0.105 ns at ff, in every mode,
 including shift, where the PLLs keep running. Skew is within 0.6 ns in every
-domain at all three corners (at ss 0.243 ns on ``clk_dsp``, 0.290 ns on
-``clk_smp``, 0.134 ns on ``clk_fab`` and 0.382 ns over every register in
+domain at all three corners (at ss 0.288 ns on ``clk_dsp``, 0.188 ns on
+``clk_smp``, 0.137 ns on ``clk_fab`` and 0.306 ns over every register in
 shift).
 The timing models carry their own clock tree figures for each clock
 (``max_clock_tree_path`` and ``min_clock_tree_path``), which the top's tree can
@@ -543,8 +543,8 @@ clipped pulse at either mode change.
 Open items
 ----------
 
-Sign-off run F18 (build B11) ends SIGNOFF PASS, with setup (+0.172 ns
-at ss), hold (+0.051 ns in shift at ff), slew, capacitance, antennas, DRC,
+Sign-off run F20 (build B11) ends SIGNOFF PASS, with setup (+0.182 ns
+at ss), hold (+0.061 ns at ff), slew, capacitance, antennas, DRC,
 LVS, routing, IR drop, power and equivalence met. The block is still not
 signed off, because our clock report misses the specification's insertion
 delay at ss.
@@ -553,11 +553,11 @@ delay at ss.
    :header-rows: 1
 
    * - Item
-     - Figure in F18
+     - Figure in F20
      - Note
    * - Clock insertion at ss
-     - 4.691 ns (``clk_dsp``) and 4.885 ns (``clk_smp``) in func, 5.340 and
-       5.453 ns in capture, against 3.5 ns
+     - 4.652 ns (``clk_dsp``) and 4.786 ns (``clk_smp``) in func, 5.295 and
+       5.353 ns in capture, against 3.5 ns
      - met at tt and ff
 
 The insertion delays and the IR drop above are build B11's. The port budgets and pin

@@ -1464,3 +1464,69 @@ figure.
      - 559,773 (sign-off cell area)
      - about 40 min (8 jobs)
      - build-b11
+   * - E38, E39
+     - as C33, ECO stages of ``b33dc29`` (nearest-pad removal, every net's global route loaded from its guides), on D12
+     - E38 ran (340 cells added, 41 resized, 4,122 nets routed again); E39 stopped with a segmentation fault in the diode repair (setDiodeLoc) in its first antenna round; ``b33dc29`` reverted
+     - -0.070 (E38, own extraction)
+     - -
+     - +0.023 (E38, own extraction)
+     - -
+     - -
+     - -
+     - 2,346 s; E39 stopped after 608 s (8 threads)
+     - build-b11
+   * - E40
+     - as C33, third ECO stage of ``9088697`` on E36
+     - setup repair stopped on RSZ-0074 and ran again with sizing and pin swaps alone: no setup change, 2 hold buffers; 10 pads removed; 88 nets routed again
+     - +0.182 (own extraction)
+     - -
+     - +0.052 (own extraction)
+     - -
+     - 0 router violations, 0 antenna nets
+     - -
+     - 584 s with the stopped try (8 threads)
+     - build-b11
+   * - F19
+     - as C33
+     - sign-off of E40, with --record: SIGNOFF FAIL, 29 passed, electrical failed on table macro 0's dout1[24] at 28.25 fF against 27.56 fF; our clock report: insertion 4.652 (clk_dsp) and 4.786 ns (clk_smp) in func, 5.295 and 5.353 ns in capture at ss, every skew met
+     - +0.182
+     - 0
+     - +0.061
+     - -
+     - clean; LVS clean; no antenna net
+     - 557,670 (sign-off cell area, rounded)
+     - views 345 s, sign-off 2,221 s with own checks beside it, beside another build (8 threads)
+     - build-b11
+   * - E41
+     - as C33, trim stage (first try, wide rule left on)
+     - dout1[24]'s buf_8 load swapped for a buf_4 (23.61 fF); the router started from 147 violations and left net10698 over the met3 side-area ratio
+     - +0.18 (E40's extraction)
+     - -
+     - +0.06 (E40's extraction)
+     - -
+     - 0 router violations, 1 antenna net
+     - -
+     - 372 s (8 threads)
+     - build-b11
+   * - E42
+     - as C33, trim stage of ``0eb9190``
+     - the same swap with the wide rule off for the route: 5 router violations at the start, none left; no wide net's wire changed
+     - +0.18 (E40's extraction)
+     - -
+     - +0.06 (E40's extraction)
+     - -
+     - 0 router violations, 0 antenna nets
+     - -
+     - 323 s (8 threads)
+     - build-b11
+   * - F20
+     - as C33
+     - sign-off of E42, with --record: SIGNOFF PASS (30 passed); our clock report fails on insertion only: every skew met (clk_dsp 0.288 ns, clk_smp 0.188 ns, shift 0.306 ns), insertion 4.652 (clk_dsp) and 4.786 ns (clk_smp) in func, 5.295 and 5.353 ns in capture at ss
+     - +0.182
+     - 0
+     - +0.061
+     - -
+     - clean; LVS clean; no antenna net; worst slew 1.479 ns, worst capacitance 26.94 fF
+     - 557,664 (sign-off cell area)
+     - views 405 s, sign-off 2,307 s with own checks beside it, beside another build (8 threads)
+     - build-b11

@@ -303,3 +303,129 @@ Not run or not checked: a ``make signoff`` from an empty folder in one piece
 (B11 ran as ``make place`` and then ``make signoff`` from the clock stage).
 Which ``clk_smp`` leaf came out 0.7 ns late after E32 and E35, and the cause
 of E37's RSZ-0074, were not traced.
+
+ECO stages again with the nearest-pad removal: E38 to E42, F19 and F20
+----------------------------------------------------------------------
+
+E37 had stopped in its setup repair with RSZ-0074 ("found route to 1 pins,
+expected 2") at ``_53560_/X``, whose net ``_17045_`` no stage had changed and
+whose two loads sit in two gcells. The resizer's buffering, buffer removal and
+cloning judge a net on a tree built from its global route. Reading the router's
+source, an ECO session loads the database's guides into the router only while
+the router holds no route of its own, so once the stage's first repair had
+routed a changed net, every unchanged net read as an empty route. Three probes
+of E37's session on B11's E36 database showed it:
+
+- with buffer removal left out, the first pass stopped on the same net;
+- with buffering left out, it stopped on ``place8069/X``, a placement buffer
+  that the removal judged;
+- with every guide loaded right after the incremental route started
+  (``grt::have_routes``), the setup and hold repairs went through, and the
+  stage's routed timing read setup +0.182 ns and hold +0.061 ns.
+
+That load (``b33dc29``) ran the three stages again from D12 as E38 and E39.
+E38 matched E35's repair (340 cells added, 41 resized) and read setup
+-0.070 ns on its own extraction, as E35 had read -0.068 ns. E39 stopped in its
+first antenna round with a segmentation fault in the diode repair's placement
+(``setDiodeLoc``), on the two nets over a ratio where E36 had added ten diodes.
+The load changes what the router holds for every later step of a stage, so it
+was reverted. The stage script now handles the stop itself (``9088697``): a
+session that stops with RSZ-0074 keeps its log as ``<stage>_stopped.log`` and
+runs again with the setup repair limited to sizing and pin swaps, which build
+no route tree. Any other failure still stops the stage.
+
+E40 is the third stage of that script on E36's database. E35 and E36 ran at
+``f92dbad``, whose stages differ from ``9088697`` only in that stop, which they
+did not reach. E40's first session stopped on RSZ-0074 as E37 had; the second
+changed nothing for setup (worst +0.197 ns on its estimate, 0 endpoints left),
+added two hold buffers, removed 10 pads and routed 88 nets again, with no
+antenna net. Its own extraction read setup +0.182 ns and hold +0.052 ns (shift).
+
+F19 is sign-off of E40 with ``--record``. It failed on electrical alone: table
+macro 0's ``dout1[24]`` drove 28.25 fF against 27.56 fF at ss. Its one load was
+a buf_8 that long routes had put 50 um along the route in E35, driving a
+register and a diode (8 fF, 3.9 ns of setup slack). The new trim stage
+(``flow/trim.tcl``) swaps that buffer for a buf_4 in place and routes its two
+nets again. Its first try (E41) left the wide rule on the trunk nets, and the
+router started from 147 violations over the die and left ``net10698`` over the
+met3 side-area ratio (1,683 against 400). With the rule off for the route, as
+the ECO stages do (E42, ``0eb9190``), the router started from 5 violations and
+ended with none, no wide net's wire changed, no net broke a ratio, and the pin
+read 23.61 fF on E40's extraction.
+
+The ``clk_smp`` pads that held record macro b1_1 late are gone: E36's balance
+removed 18 pads and E40's 10, and the latest ``clk_smp`` sink is now the FIFO
+write-pointer synchronizer in the east (``u_async_fifo.u_write_pointer_sync``).
+The insertion figures below are from our clock report on E42's
+final database with sign-off's extraction (the trim changes no clock net).
+
+F20 is sign-off of E42's final database, with ``--record``: **SIGNOFF PASS**,
+30 passed, from ``make signoff`` at ``0eb9190`` in the same clone (trim stage,
+fill, GDS, views and sign-off). Our clock report still fails on insertion
+alone, as in every run before it.
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed
+           capacitance/func/ss_100C_1v60: 0 pins over; worst ...u_table_ram.u_macro/dout1[6] 26.94 fF (at most 27.56)
+           slew/func/ss_100C_1v60: 0 pins over; worst u_record_store.u_record_b1_1.u_macro/addr0[3] 1.479 ns (at most 1.5)
+   FAIL       clk_smp insertion   4.786 ns from port clk_smp (target 3.5) at u_async_fifo.u_write_pointer_sync.data_out[5]$_DFF_PN0_/CLK
+   SIGNOFF PASS oakengates: 30 passed; not applicable: frozen, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F13 (B8)
+     - F18 (B11, E34)
+     - F20 (B11, E42)
+   * - Setup at ss
+     - -0.045 ns
+     - +0.172 ns
+     - +0.182 ns
+   * - Hold
+     - +0.043 ns
+     - +0.051 ns
+     - +0.061 ns
+   * - Insertion at ss, func (clk_dsp, clk_smp)
+     - 5.066, 4.829 ns
+     - 4.691, 4.885 ns
+     - 4.652, 4.786 ns
+   * - Insertion at ss, capture (clk_dsp, clk_smp)
+     - 5.669, 5.396 ns
+     - 5.340, 5.453 ns
+     - 5.295, 5.353 ns
+   * - Skew at ss (clk_dsp, clk_smp, shift)
+     - 0.271 ns, -, -
+     - 0.243, 0.290, 0.382 ns
+     - 0.288, 0.188, 0.306 ns
+   * - Worst slew, capacitance at ss
+     - over the limit
+     - 1.479 ns, within
+     - 1.479 ns, 26.94 fF
+   * - Power, IR drop
+     - -
+     - 122.9 mW, 0.41%
+     - 122.2 mW, 0.41%
+   * - Cell area (sign-off)
+     - 564,813 um2
+     - 559,773 um2
+     - 557,664 um2
+   * - Placed cells
+     - 63,241
+     - 62,030
+     - 61,720
+
+Both PLL clocks are now earlier than F13 in both modes at ss: ``clk_dsp`` by
+0.41 and 0.37 ns, ``clk_smp`` by 0.04 ns in each mode. ``clk_smp`` is still
+0.10 ns later than F16's 4.683 ns in func. At tt the latest sinks are at 2.926
+(``clk_dsp``) and 2.959 ns (``clk_smp``) in capture, and at ff at 1.932 and
+1.948 ns. The picture of the routed GDS is ``runs/routed-f20.png``.
+
+The whole ``make signoff`` from an empty build folder (build B12, below) ran
+beside these stages at ``9088697``, which has no trim stage.
+
+Not run or not checked: the trim stage's antenna and wide-net checks were
+added after E41 and have not been seen to stop a stage. Which ``clk_smp`` leaf
+came out 0.7 ns late after E32 and E35 was not traced. The cause of E39's
+segmentation fault was not traced beyond the load of the guides.
