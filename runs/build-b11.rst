@@ -425,7 +425,11 @@ Both PLL clocks are now earlier than F13 in both modes at ss: ``clk_dsp`` by
 The whole ``make signoff`` from an empty build folder (build B12, below) ran
 beside these stages at ``9088697``, which has no trim stage.
 
-Not run or not checked: the trim stage's antenna and wide-net checks were
-added after E41 and have not been seen to stop a stage. Which ``clk_smp`` leaf
+The trim stage's antenna check was added after E41. Run again on E40's
+database in a scratch folder with the wide rule left on, as in E41, it stopped
+the stage: "trim: 1 nets over an antenna ratio after the route".
+
+Not run or not checked: the trim stage's wide-net check has not been seen to
+stop a stage. Which ``clk_smp`` leaf
 came out 0.7 ns late after E32 and E35 was not traced. The cause of E39's
 segmentation fault was not traced beyond the load of the guides.
