@@ -1530,3 +1530,25 @@ figure.
      - 557,664 (sign-off cell area)
      - views 405 s, sign-off 2,307 s with own checks beside it, beside another build (8 threads)
      - build-b11
+   * - B12 (synthesis to E40)
+     - ``9088697``, one ``make signoff`` from an empty build folder
+     - every stage from synthesis to the third ECO stage, each database the same file as B11's (to D12) and as E35, E36 and E40
+     - +0.182 (E40's own extraction)
+     - -
+     - +0.052 (E40's own extraction)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - -
+     - 7,183 s to the GDS (8 threads, beside other runs)
+     - build-b12
+   * - F21
+     - ``9088697``
+     - sign-off of B12, with --record: SIGNOFF FAIL, 29 passed, electrical failed on table macro 0's dout1[24] at 28.25 fF, as in F19; the whole run took 2 h 47 min
+     - +0.182
+     - 0
+     - +0.061
+     - -
+     - clean; LVS clean; no antenna net
+     - 557,671 (sign-off cell area)
+     - views 449 s, sign-off 2,376 s (8 threads, beside other runs)
+     - build-b12
